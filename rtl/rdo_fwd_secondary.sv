@@ -135,11 +135,24 @@ module rdo_fwd_secondary (
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset. A gate-level run of the level
+  // above starts every flop at a random value, but the initial value of
+  // this declaration is applied after that.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && pc_take && in_region && collect_count != 3'd0) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n && pc_take && in_region && collect_count != 3'd0) begin
       assert (in_col == collect_col);
     end
   end
+`endif
 
   // TASK SEQUENCER
   // Each task reads one kernel word, row i and part w, and multiplies up to

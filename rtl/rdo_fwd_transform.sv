@@ -525,13 +525,18 @@ module rdo_fwd_transform #(
   // RING CHECKS
   // Word counts since reset, read by the assertions alone. The copy ring
   // and the residual ring are both handled in candidate order, so totals
-  // are enough.
+  // are enough. The checks wait for the first reset. A gate-level run of
+  // the level above starts every flop at a random value, but the initial
+  // value of a declaration is applied after that.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
   logic [31:0] copy_written;
   logic [31:0] copy_returned;
   logic [31:0] tile_returned;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      checks_on     <= 1'b1;
       copy_written  <= '0;
       copy_returned <= '0;
       tile_returned <= '0;
@@ -539,16 +544,17 @@ module rdo_fwd_transform #(
       copy_written  <= copy_written + 32'(copy_wr_en);
       copy_returned <= copy_returned + (copy_free_valid ? 32'(copy_free_words) : 32'd0);
       tile_returned <= tile_returned + (ring_free_valid ? 32'(ring_free_words) : 32'd0);
-      if (copy_wr_en) begin
+      if (checks_on && copy_wr_en) begin
         assert (copy_written - copy_returned < 32'd64)
           else $error("copy ring overwritten at word %0d", copy_wr_addr);
       end
-      if (ring_free_valid) begin
+      if (checks_on && ring_free_valid) begin
         assert (tile_returned + 32'(ring_free_words) <= copy_written)
           else $error("residual ring words returned before their copy");
       end
     end
   end
+`endif
 
   // HALF STATE
   always_ff @(posedge clk) begin

@@ -780,8 +780,20 @@ module rdo_inv_path #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset. A gate-level run of the level
+  // above starts every flop at a random value, but the initial value of
+  // this declaration is applied after that.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       for (int engine = 0; engine < 2; engine++) begin
         if (vector_load[engine]) begin
           assert (flight_write[engine] + 2'd1 != flight_read[engine]);
@@ -789,6 +801,7 @@ module rdo_inv_path #(
       end
     end
   end
+`endif
 
   always_comb begin
     for (int engine = 0; engine < 2; engine++) begin
@@ -951,8 +964,9 @@ module rdo_inv_path #(
     end
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       for (int engine = 0; engine < 2; engine++) begin
         if (output_take[engine] && output_rows[engine] && engine_out_last[engine]) begin
           assert (output_number[engine][0] == 1'(engine));
@@ -960,6 +974,7 @@ module rdo_inv_path #(
       end
     end
   end
+`endif
 
   // RESULT WRITES AND RECONSTRUCTION STREAM
   logic [63:0] emit_word;

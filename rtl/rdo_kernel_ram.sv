@@ -41,11 +41,24 @@ module rdo_kernel_ram (
     merged_word[32*merge_part +: 32] = merge_data;
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset. A gate-level run of the level
+  // above starts every flop at a random value, but the initial value of
+  // this declaration is applied after that.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(merge_valid && load_en));
     end
   end
+`endif
 
   // MACRO PORT
   assign macro_en   = merge_valid | load_en | rd_en;

@@ -160,11 +160,24 @@ module rdo_lane_ctrl (
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset. A gate-level run of the level
+  // above starts every flop at a random value, but the initial value of
+  // this declaration is applied after that.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && header_now) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n && header_now) begin
       assert (!slot_busy[free_slot] && ring_used <= 7'd48);
     end
   end
+`endif
 
   // CANDIDATE QUEUE
   // Eight entries, one for each slot, so a job always finds room.
@@ -290,11 +303,13 @@ module rdo_lane_ctrl (
     end
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n && fetch_valid) begin
+    if (checks_on && rst_n && fetch_valid) begin
       assert (fetch_count < 3'd4);
     end
   end
+`endif
 
   // READOUT
   // Reads run ahead of out_ready into a queue of two words, so a word can

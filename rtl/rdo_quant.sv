@@ -513,13 +513,26 @@ module rdo_quant (
   );
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks wait for the first reset. A gate-level run of the level
+  // above starts every flop at a random value, but the initial value of
+  // this declaration is applied after that.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(in_valid && buffer_full[in_buffer]))
         else $error("rdo_quant: write into a full coefficient buffer");
       assert (!(table_we && issue_state != ISSUE_IDLE))
         else $error("rdo_quant: rate table written while a candidate is read");
     end
   end
+`endif
 
 endmodule

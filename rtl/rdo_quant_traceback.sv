@@ -234,11 +234,24 @@ module rdo_quant_traceback (
   assign {lv_last, lv_pos, lv_state, lv_level} = fifo_entry[fifo_read];
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks wait for the first reset. A gate-level run of the level
+  // above starts every flop at a random value, but the initial value of
+  // this declaration is applied after that.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (fifo_count <= 3'(FIFO_DEPTH))
         else $error("rdo_quant_traceback: output queue overrun");
     end
   end
+`endif
 
 endmodule

@@ -331,13 +331,26 @@ module rdo_quant_trellis (
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks wait for the first reset. A gate-level run of the level
+  // above starts every flop at a random value, but the initial value of
+  // this declaration is applied after that.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(pair_valid && job_valid && !job_take))
         else $error("rdo_quant_trellis: traceback job overwritten");
       assert (!(pre_valid && add_valid))
         else $error("rdo_quant_trellis: coefficients closer than two cycles");
     end
   end
+`endif
 
 endmodule
