@@ -150,7 +150,14 @@ module rdo_fwd_transform #(
 
   always_ff @(posedge clk) begin
     if (capture_valid) begin
-      row_vector[64*capture_upper +: 64] <= tile0_rd_data;
+      // A loop of constant selects, because the netlist that the mutation check
+      // simulates turns a write at a variable base into a select at a negative
+      // offset, and a Verilator model reads that as zero.
+      for (int half = 0; half < 2; half++) begin
+        if (capture_upper == 1'(half)) begin
+          row_vector[64*half +: 64] <= tile0_rd_data;
+        end
+      end
     end
   end
 
@@ -325,7 +332,11 @@ module rdo_fwd_transform #(
     col_capture_upper <= col_second;
     col_capture_end   <= col_second || (col_start && !column_size8);
     if (col_capture) begin
-      col_vector[64*col_capture_upper +: 64] <= ftile_rd_data;
+      for (int half = 0; half < 2; half++) begin
+        if (col_capture_upper == 1'(half)) begin
+          col_vector[64*half +: 64] <= ftile_rd_data;
+        end
+      end
     end
   end
 

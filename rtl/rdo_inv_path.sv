@@ -198,7 +198,14 @@ module rdo_inv_path #(
 
   always_ff @(posedge clk) begin
     if (take_level && lv_pos[1:0] != 2'd3) begin
-      level_pack[16*lv_pos[1:0] +: 16] <= lv_level;
+      // A loop of constant selects, because the netlist that the mutation check
+      // simulates turns a write at a variable base into a select at a negative
+      // offset, and a Verilator model reads that as zero.
+      for (int part = 0; part < 3; part++) begin
+        if (lv_pos[1:0] == 2'(part)) begin
+          level_pack[16*part +: 16] <= lv_level;
+        end
+      end
     end
     if (take_level && lv_pos[1:0] == 2'd3) begin
       level_word_addr <= {lv_desc[42:40], 1'b0, lv_pos[5:2]};
@@ -703,7 +710,11 @@ module rdo_inv_path #(
     read_final <= feed_grant[1] ? feed_requested[1][0] || !engine_info[1][3]
                                 : feed_requested[0][0] || !engine_info[0][3];
     if (read_valid) begin
-      vector_data[read_owner][64*read_half +: 64] <= itile_rd_data;
+      for (int half = 0; half < 2; half++) begin
+        if (read_half == 1'(half)) begin
+          vector_data[read_owner][64*half +: 64] <= itile_rd_data;
+        end
+      end
     end
   end
 

@@ -38,7 +38,14 @@ module rdo_kernel_ram (
 
   always_comb begin
     merged_word = rd_data;
-    merged_word[32*merge_part +: 32] = merge_data;
+    // A loop of constant selects, because the netlist that the mutation check
+    // simulates turns a write at a variable base into a select at a negative
+    // offset, and a Verilator model reads that as zero.
+    for (int part = 0; part < 4; part++) begin
+      if (merge_part == 2'(part)) begin
+        merged_word[32*part +: 32] = merge_data;
+      end
+    end
   end
 
 `ifndef SYNTHESIS

@@ -158,7 +158,14 @@ module rdo_scoreboard (
       mask[wr_ptr] <= alloc_mask;
     end
     if (cmp_valid) begin
-      place[rpt_tag][6*rpt_cand +: 6] <= {cmp_lane, rpt_slot};
+      // A loop of constant selects, because the netlist that the mutation check
+      // simulates turns a write at a variable base into a select at a negative
+      // offset, and a Verilator model reads that as zero.
+      for (int cand = 0; cand < 7; cand++) begin
+        if (rpt_cand == 3'(cand)) begin
+          place[rpt_tag][6*cand +: 6] <= {cmp_lane, rpt_slot};
+        end
+      end
       if (better) begin
         best[rpt_tag]   <= rpt_cost;
         winner[rpt_tag] <= rpt_cand;
