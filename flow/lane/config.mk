@@ -25,10 +25,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # FLOORPLAN
 # The core is sized in the floorplan hook from the netlist's own area. The
-# plan's growth of 1.2 from synthesis to routing gave 56.1% routed; the
-# lane's cells grew by 1.27, most of it hold buffers on the scan paths.
+# lane's cells grew from 11,010 um2 at synthesis to 12,997 um2 routed, by
+# 1.18, once the scan chains were ordered by location.
 export LANE_TARGET_UTIL = 0.54
-export LANE_CELL_GROWTH = 1.27
+export LANE_CELL_GROWTH = 1.18
 export LANE_ASPECT = 1.6
 export PRE_FLOORPLAN_TCL = $(LANE_FLOW)/core_size.tcl
 export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl

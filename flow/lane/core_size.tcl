@@ -25,9 +25,11 @@ set height [expr {$width * $aspect}]
 
 # Widths step by 0.432 um (sites of 0.054 and M5 tracks of 0.048) and
 # heights by 2.16 um (rows of 0.27 and M4 tracks of 0.048), so that the
-# grids and the macros placed on them stay aligned.
-set width [expr {ceil($width / 0.432) * 0.432}]
-set height [expr {ceil($height / 2.16) * 2.16}]
+# grids and the macros placed on them stay aligned. Each is rounded to the
+# nearest step, since rounding up took the routed lane a point below its
+# target.
+set width [expr {round($width / 0.432) * 0.432}]
+set height [expr {round($height / 2.16) * 2.16}]
 set margin 2.16
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
