@@ -536,18 +536,27 @@ module rdo_fwd_transform #(
   // RING CHECKS
   // Word counts since reset, read by the assertions alone. The copy ring
   // and the residual ring are both handled in candidate order, so totals
-  // are enough. The checks wait for the first reset. A gate-level run of
-  // the level above starts every flop at a random value, but the initial
-  // value of a declaration is applied after that.
+  // are enough. The checks start after eight cycles of reset. A gate-level
+  // run of the level above starts every flop at a random value, the reset
+  // synchronizers' too, so a shorter low can come from the random start.
+  // The count's initial value is applied after that start.
 `ifndef SYNTHESIS
-  logic checks_on = 1'b0;
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checks_on;
   logic [31:0] copy_written;
   logic [31:0] copy_returned;
   logic [31:0] tile_returned;
 
   always_ff @(posedge clk) begin
+    if (!checks_on) begin
+      reset_cycles <= rst_n ? 4'd0 : reset_cycles + 4'd1;
+    end
+  end
+
+  assign checks_on = reset_cycles == 4'd8;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      checks_on     <= 1'b1;
       copy_written  <= '0;
       copy_returned <= '0;
       tile_returned <= '0;

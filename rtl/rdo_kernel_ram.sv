@@ -49,16 +49,20 @@ module rdo_kernel_ram (
   end
 
 `ifndef SYNTHESIS
-  // The checks wait for the first reset. A gate-level run of the level
-  // above starts every flop at a random value, but the initial value of
-  // this declaration is applied after that.
-  logic checks_on = 1'b0;
+  // The checks start after eight cycles of reset. A gate-level run of the
+  // level above starts every flop at a random value, the reset
+  // synchronizers' too, so a shorter low can come from the random start.
+  // The count's initial value is applied after that start.
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checks_on;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
+    if (!checks_on) begin
+      reset_cycles <= rst_n ? 4'd0 : reset_cycles + 4'd1;
     end
   end
+
+  assign checks_on = reset_cycles == 4'd8;
 
   always_ff @(posedge clk) begin
     if (checks_on && rst_n) begin
