@@ -1,6 +1,10 @@
 include = ["signoff/rdo_cluster.limits.toml", "signoff/bump_sources.toml"]
 design = "designs/rdo_cluster.json"
 
+# The deck on the merged GDS of the top and its eight lanes was still
+# running after 75 minutes, so every time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/top/synth/rdo_cluster.v"
 def = "build/top/orfs/results/asap7/rdo_cluster/base/6_final.def"
