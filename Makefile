@@ -249,7 +249,8 @@ top: $(TOP_STAMPS)/final.done
 
 # SUPPLY SCRIPTS
 # Both scripts are also run once on a layout with the M9 straps or the
-# lanes' M7 pins moved, which they must fail.
+# lanes' M7 pins moved by half their pitch of 2.7 um (a whole pitch
+# lands each pin on its neighbour of the same net), which they must fail.
 TOP_FLOORPLAN_DEF := $(TOP_RESULTS)/2_4_floorplan_pdn.def
 BUMP_MAP = $(PYTHON) scripts/bump_map.py --def $(TOP_FLOORPLAN_DEF)
 LANE_FEEDS = $(PYTHON) scripts/lane_feeds.py --def $(TOP_FLOORPLAN_DEF) --lef $(LANE_LEF)
@@ -276,10 +277,10 @@ check-power-scripts: bump-map lane-feeds
 		|| status=$$?; if [ $$status -eq 1 ] && grep -q "^FAIL" $(TOP)/faults/moved_straps.log; then \
 		grep -m 3 "^FAIL" $(TOP)/faults/moved_straps.log; echo "bump_map.py failed M9 straps moved by 2.5 um, as it must"; \
 	else echo "bump_map.py gave $$status on M9 straps moved by 2.5 um, see $(TOP)/faults/moved_straps.log"; exit 1; fi
-	@status=0; $(LANE_FEEDS) --move-pins 2.7 --out-dir $(TOP)/faults/lane_feeds > $(TOP)/faults/moved_pins.log 2>&1 \
+	@status=0; $(LANE_FEEDS) --move-pins 1.35 --out-dir $(TOP)/faults/lane_feeds > $(TOP)/faults/moved_pins.log 2>&1 \
 		|| status=$$?; if [ $$status -eq 1 ] && grep -q "^FAIL" $(TOP)/faults/moved_pins.log; then \
-		grep -m 3 "^FAIL" $(TOP)/faults/moved_pins.log; echo "lane_feeds.py failed lane pins moved by 2.7 um, as it must"; \
-	else echo "lane_feeds.py gave $$status on lane pins moved by 2.7 um, see $(TOP)/faults/moved_pins.log"; exit 1; fi
+		grep -m 3 "^FAIL" $(TOP)/faults/moved_pins.log; echo "lane_feeds.py failed lane pins moved by 1.35 um, as it must"; \
+	else echo "lane_feeds.py gave $$status on lane pins moved by 1.35 um, see $(TOP)/faults/moved_pins.log"; exit 1; fi
 
 # LANE DROP
 # The lane's drop is judged at each of its eight placements, fed where the
