@@ -312,15 +312,18 @@ check-lane-feeds: lane-feeds
 		|| { cut -c 1-160 $(TOP)/lane_feeds.diff | head -20; echo "signoff/lane_feeds differs from the floorplan's feeds: make update-lane-feeds"; exit 1; }
 	@echo "signoff/lane_feeds matches the floorplan's feeds"
 
-lane-ir: lane
+# Each placement is a target of its own, so that make -j runs several side
+# by side.
+LANE_IR_TARGETS := $(foreach n,$(LANE_PLACEMENTS),lane-ir-$(n))
+.PHONY: $(LANE_IR_TARGETS)
+lane-ir: $(LANE_IR_TARGETS)
+$(LANE_IR_TARGETS): lane-ir-%: lane
 	@mkdir -p $(LANE_IR)
-	@failed=""; for n in $(LANE_PLACEMENTS); do \
-		echo "power and drop of rdo_lane at u_lane_$$n: $(LANE_IR)/u_lane_$$n.log"; \
-		signoff run signoff/rdo_lane.toml -j $(SIGNOFF_JOBS) -D placement=$$n --only power,ir --out $(LANE_IR)/u_lane_$$n \
-			> $(LANE_IR)/u_lane_$$n.log 2>&1 || failed="$$failed u_lane_$$n"; \
-		$(IR_SUMMARY) $(LANE_IR)/u_lane_$$n/report.json u_lane_$$n || { tail -5 $(LANE_IR)/u_lane_$$n.log; failed="$$failed u_lane_$$n"; }; \
-	done; \
-	if [ -n "$$failed" ]; then echo "power or drop failed at:$$failed"; exit 1; fi
+	@echo "power and drop of rdo_lane at u_lane_$*: $(LANE_IR)/u_lane_$*.log"
+	@status=0; signoff run signoff/rdo_lane.toml -j $(SIGNOFF_JOBS) -D placement=$* --only power,ir --out $(LANE_IR)/u_lane_$* \
+		> $(LANE_IR)/u_lane_$*.log 2>&1 || status=1; \
+	$(IR_SUMMARY) $(LANE_IR)/u_lane_$*/report.json u_lane_$* || { tail -5 $(LANE_IR)/u_lane_$*.log; status=1; }; \
+	if [ $$status -ne 0 ]; then echo "power or drop failed at u_lane_$*"; exit 1; fi
 
 # EQUIVALENCE
 # The lane as of the end of global placement, after the scan swap and
@@ -351,6 +354,21 @@ equivalence-top: top
 		|| { echo "synthesis with stages gave another netlist than $(TOP_NETLIST)"; exit 1; }
 	@echo "equivalence of rdo_cluster: $(TOP_EQUIVALENCE)"
 	@$(call prove_equivalence,$(TOP_EQUIVALENCE),rdo_cluster,$(TOP_RESULTS)/6_final.odb,res_ready,--blackbox rdo_lane --remove-port scan_out,$(TOP_FILES))
+
+# PICTURES
+# The layout pictures in doc/images are drawn from the routed DEF of each
+# level.
+PICTURE_LEFS := $(SYNTH_LEFS)
+.PHONY: pictures
+pictures: lane top
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(LANE_RESULTS)/6_final.def \
+		PICTURE_OUT=doc/images/rdo_lane.png PICTURE_WIDTH=400 openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
+		> $(LANE)/logs/picture.log 2>&1 || { tail -5 $(LANE)/logs/picture.log; exit 1; }
+	@tail -1 $(LANE)/logs/picture.log
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(LANE_LEF)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
+		PICTURE_OUT=doc/images/rdo_cluster.png PICTURE_WIDTH=700 openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
+		> $(TOP)/logs/picture.log 2>&1 || { tail -5 $(TOP)/logs/picture.log; exit 1; }
+	@tail -1 $(TOP)/logs/picture.log
 
 # CI AND SIGN-OFF
 ci:
