@@ -32,11 +32,12 @@ signed_off() {
 }
 
 # BUILD
-step build make lane lane-views top update-lane-feeds
+step build make lane lane-views top
+step supply_sources make check-bump-sources check-lane-feeds
 
 # LANE
 step signoff_rdo_lane signed_off signoff/rdo_lane.toml
-step lane_ir make lane-ir
+step lane_ir make -j 4 lane-ir
 
 # TOP
 step signoff_rdo_cluster signed_off signoff/rdo_cluster.toml
