@@ -106,8 +106,11 @@ export HOLD_SLACK_MARGIN = 8
 export CLUSTER_TRUNK_CELL = BUFx12f_ASAP7_75t_SL
 export CLUSTER_TRUNK_STEP = 130
 export CLUSTER_TRUNK_LAYERS = M6-M7
-export CLUSTER_CHAIN_CELL = BUFx4_ASAP7_75t_L
-export CLUSTER_CHAIN_STAGES = 6
+# The chain's stage sets how closely a column's registers can meet the
+# lanes' registers: BUFx4 stages of 26 ps left 525 registers more than
+# 15 ps away, BUFx2 stages of 19 ps left none.
+export CLUSTER_CHAIN_CELL = BUFx2_ASAP7_75t_L
+export CLUSTER_CHAIN_STAGES = 10
 export CLUSTER_LANE_PIN_BUDGET = 230
 export CLUSTER_LANE_PIN_SPREAD = 10
 export CLUSTER_REGISTER_SPREAD = 15
