@@ -13,3 +13,7 @@ flow_netlist_vars = SYNTH_NETLIST_FILES=$(1)
 
 # PROGRAMS THE FLOW CALLS
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
+
+# FLAT TIMING
+# laypnr's timer reads the flat cluster in a fraction of sta's time.
+FLAT_TIMER = $(PNR_EXE) -no_init -no_splash -exit
