@@ -56,6 +56,10 @@ SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/a
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The settings above enter the synthesis stamps as text, so that an edit
+# elsewhere in this file rebuilds nothing.
+BUILD_SETTINGS = $(NUM_CORES) $(DONT_USE) $(STD_LIBS) $(SRAM_LIBS) $(SYNTH_LEFS)
+
 synth_env = NUM_CORES=$(NUM_CORES) SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(2) SYNTH_SDC=$(3) \
 	SYNTH_FILES="$(4)" SYNTH_INC="$(5)" SYNTH_BLACKBOXES="$(6)" SYNTH_KEEP_MODULES="$(7)" \
 	SYNTH_LIBS="$(STD_LIBS) $(SRAM_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
@@ -76,7 +80,7 @@ LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 	WORK_HOME=$(LANE_ORFS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOL_VARS)
 
 $(LANE_STAMPS)/synth.in: FORCE
-	$(call stamp,$@,$(LANE_DESIGN) $(LANE_FILES) $(LANE_SDC) $(SYNTH_SCRIPT) tools/tools.mk Makefile,$(SYNTH_VERSION) $(LANE_KEEP_MODULES) $(LANE_INC))
+	$(call stamp,$@,$(LANE_DESIGN) $(LANE_FILES) $(LANE_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION) $(LANE_KEEP_MODULES) $(LANE_INC) $(BUILD_SETTINGS))
 $(LANE_STAMPS)/synth.done: $(LANE_STAMPS)/synth.in
 	@[ -n "$(strip $(LANE_FILES))" ] || { echo "$(LANE_DESIGN) lists no RTL files"; exit 1; }
 	@mkdir -p $(LANE)/synth $(LANE)/logs
@@ -176,7 +180,7 @@ TOP_INC = $(call json_list,$(TOP_DESIGN),inc)
 TOP_SDC := constraints/rdo_cluster.sdc
 
 $(TOP_STAMPS)/synth.in: FORCE
-	$(call stamp,$@,$(TOP_DESIGN) $(TOP_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk Makefile,$(SYNTH_VERSION) $(TOP_INC))
+	$(call stamp,$@,$(TOP_DESIGN) $(TOP_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION) $(TOP_INC) $(BUILD_SETTINGS))
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.in
 	@[ -n "$(strip $(TOP_FILES))" ] || { echo "$(TOP_DESIGN) lists no RTL files"; exit 1; }
 	@mkdir -p $(TOP)/synth $(TOP)/logs
@@ -369,6 +373,16 @@ pictures: lane top
 		PICTURE_OUT=doc/images/rdo_cluster.png PICTURE_WIDTH=700 openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
 		> $(TOP)/logs/picture.log 2>&1 || { tail -5 $(TOP)/logs/picture.log; exit 1; }
 	@tail -1 $(TOP)/logs/picture.log
+
+# FLAT CHECKS
+# Timing and the clock tree of the whole cluster, each lane with its own
+# parasitics, from the sign-off folders of both levels (doc/checks.rst).
+.PHONY: flat-timing flat-clock
+flat-timing:
+	$(FLAT_TIMER) scripts/flat_timing.tcl
+
+flat-clock:
+	$(FLAT_TIMER) scripts/clock_check.tcl
 
 # CI AND SIGN-OFF
 ci:

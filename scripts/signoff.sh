@@ -53,11 +53,11 @@ step power_scripts make check-power-scripts
 step reset_rtl bash scripts/reset_xsim.sh
 step reset_netlists bash scripts/reset_xsim.sh --lane-netlist build/signoff/rdo_lane/layout/final.v \
     --cluster-netlist build/signoff/rdo_cluster/layout/final.v
-step scan_lane bash scripts/scan_shift_sim.sh build/signoff/rdo_lane/layout/final.v
+step scan_lane bash scripts/scan_shift_sim.sh --lane-netlist build/signoff/rdo_lane/layout/final.v
 step scan_top bash scripts/scan_shift_sim.sh --cluster-netlist build/signoff/rdo_cluster/layout/final.v \
     --lane-netlist build/signoff/rdo_lane/layout/final.v
-step flat_timing sta -no_init -no_splash -exit scripts/flat_timing.tcl
-step flat_clock sta -no_init -no_splash -exit scripts/clock_check.tcl
+step flat_timing make flat-timing
+step flat_clock make flat-clock
 
 echo
 for name in "${failures[@]}"; do
