@@ -107,7 +107,8 @@ proc flat_read {check corner mode} {
     }
 
     # ANNOTATION
-    # A driver whose pin has no net, such as an unused SRAM output, needs none.
+    # A driver whose pin has no net, such as an unused SRAM output, needs
+    # none, and neither does an input port that no pin reads.
     with_output_to_variable text [list report_parasitic_annotation -report_unannotated]
     set missing 0
     foreach line [split $text \n] {
@@ -118,12 +119,20 @@ proc flat_read {check corner mode} {
             set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
         }
         if {[llength $pin] == 0} {
+            set pin [get_ports -quiet $name]
+        }
+        if {[llength $pin] == 0} {
             incr missing
+            puts "$check: unannotated $name (no such pin)"
             continue
         }
+        # A port is an unread input when its net reaches no pin.
         set net [get_nets -quiet -of_objects $pin]
         if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
             incr missing
+            if {$missing <= 20} {
+                puts "$check: unannotated $name on [get_full_name $net]"
+            }
         }
     }
 
