@@ -58,9 +58,9 @@ The plan was reviewed against the requirements before design work started, by re
    * - R8
      - medium
      - An outline at 54% with the synthesized area ends near 60% once scan, repair, hold buffers and the tree are added.
-     - Utilization is defined on the routed lane and must land at 54%. The outline is sized from 1.2 times the synthesized cell area.
+     - Utilization is defined on the routed lane and must land at 54%. The outline is sized from the synthesized cell area times the growth measured on the routed lane (1.18).
      - the utilization check on the routed lane
-     - fails: 50.86% routed against 54%
+     - passes: 54.47% routed (``runs/second_pass.rst``)
    * - R9
      - high
      - A rate table rewritten under traffic lets a block in between two words, so it is scored with part new and part old tables.
@@ -84,7 +84,7 @@ The plan was reviewed against the requirements before design work started, by re
      - A gated register bank whose enable powers up at 0 sees no clock edge during reset, so valid bits keep their power-up values. Four-state simulation hides this.
      - Every clock gate's enable is ORed with its domain's reset inside ``rdo_clock_gate``, and reset lasts at least 16 cycles.
      - gate-level runs from random starts (sign-off), and the four-state reset simulation
-     - passes at the lane (gate-level runs from three random starts and all ones, reset check); top running
+     - passes at the lane (gate-level runs from three random starts and all ones, reset check) and in the top's gate-level runs (``runs/second_pass.rst``)
    * - S1
      - high
      - With every lane idle and 3 of a block's 16 beats received, setting TABLE_LOAD was acknowledged at once. The block was then scored while the tables changed.

@@ -3,7 +3,7 @@ Physical design
 
 The cluster is built in two levels. The lane ``rdo_lane`` is hardened once, with its seven SRAM macros, and placed eight times in the top ``rdo_cluster``. The lanes stand in two rows of four on either side of a horizontal spine, which holds all of the top's logic and carries the job bus, the table load bus and the result chain. Every lane port lies on the lane's south edge, and both rows face the spine with that edge. The supply comes from a bump array over the whole cluster through an M8/M9 mesh.
 
-These notes give the sizes, the rules that derive them and the state of each figure. A figure marked *estimate* comes from the plan. A figure marked *run* comes from the top's floorplan and placement run on the synthesized ``rtl/rdo_cluster.sv`` (21,756 cells, 3,301 um2 including the lane boundary registers), taken through global and detailed placement with the lane outline of the same day, 144.288 x 228.960 um.
+These notes give the sizes, the rules that derive them and the state of each figure. A figure marked *estimate* comes from the plan. A figure marked *run* comes from a run of the flow, named where it is given. The outline, placement, spine and clock figures come from the build of commit ``5008684``, in which the lane is 146.448 x 231.120 um and the cluster 623.808 x 507.600 um. The figures of the spine's regions, its global routing and its legalization come from an earlier placement run of the top, with a lane of 144.288 x 228.960 um, and were not measured again.
 
 Lane
 ----
@@ -13,12 +13,13 @@ Outline
 
 The lane core is sized from the synthesized cell area ``A``:
 
-    core area = (1.2 A + 4,448 um2) / 0.54,   height = 1.6 x width
+    core area = (1.18 A + 4,448 um2) / 0.54,   height = 1.6 x width
 
-The factor 1.2 covers scan, repair, hold buffers and the clock tree, 4,448 um2 is the area of the seven macros, and 54% is the utilization that the routed lane must reach. Widths step by 0.432 um (sites of 0.054 um and M5 tracks of 0.048 um) and heights by 2.16 um (rows of 0.27 um and M4 tracks of 0.048 um), so that the lane's pins land on the top's tracks wherever the lane is placed. The die adds a margin of 2.16 um on each side.
+The factor 1.18 covers scan, repair, hold buffers and the clock tree, 4,448 um2 is the area of the seven macros, and 54% is the utilization that the routed lane must reach. Widths step by 0.432 um (sites of 0.054 um and M5 tracks of 0.048 um) and heights by 2.16 um (rows of 0.27 um and M4 tracks of 0.048 um), each rounded to the nearest step, so that the lane's pins land on the top's tracks wherever the lane is placed. The die adds a margin of 2.16 um on each side.
 
-* ``A`` is not yet known from a synthesis of the whole lane. *Estimate:* about 3,900 um2, which gives the plan's core of about 103 x 165 um.
-* The top's flow takes the lane's size from its LEF, so none of the top's figures below needs editing when the lane grows.
+* ``A`` is 11,012 um2 (*run*), and the cells grew to 12,997 um2 by routing in the run before the factor was set, which gives the factor. The core is 142.128 x 226.800 um and the die 146.448 x 231.120 um (1:1.58). The routed lane fills 54.47% of its core (*run*, ``scripts/check_utilization.py``).
+* The plan's estimate of ``A`` was about 3,900 um2, for a core of about 103 x 165 um. The lane came out at 75,530 logic cells, against the plan's 27,000 (``runs/mac_columns.rst``).
+* The top's flow takes the lane's size from its LEF, so none of the top's figures below needs editing when the lane changes.
 
 Macros
 ~~~~~~
@@ -63,10 +64,10 @@ where ``W`` and ``H`` are the lane's size, ``w`` the channel, ``e = w/2`` the ea
      - Lower left (um)
    * - ``u_lane_0`` to ``u_lane_3``
      - R0
-     - (4.752, 267.840), (158.544, 267.840), (312.336, 267.840), (466.128, 267.840)
+     - (4.752, 270.000), (160.704, 270.000), (316.656, 270.000), (472.608, 270.000)
    * - ``u_lane_4`` to ``u_lane_7``
      - MX
-     - (4.752, 6.480), (158.544, 6.480), (312.336, 6.480), (466.128, 6.480)
+     - (4.752, 6.480), (160.704, 6.480), (316.656, 6.480), (472.608, 6.480)
 
 Channel
 ~~~~~~~
@@ -96,11 +97,11 @@ The spine's height is set by its horizontal wires on M4 and M6, again at 60% of 
    * - wires / (0.6 x 36.46 tracks per um)
      - 26.47 um
    * - cells at 50% of the spine, with the growth factor 1.2
-     - 12.88 um
+     - 12.71 um
    * - spine, with two bands, in steps of 2.16 um
      - 32.400 um
    * - die
-     - 615.168 x 503.280 um (0.310 mm2)
+     - 623.808 x 507.600 um (0.317 mm2)
 
 The plan's first estimate of about 30 um for the spine holds. With the plan's lane of about 103 x 165 um (*estimate*), the same rules give a die of about 468 x 387 um, above the plan's 448 x 360 um because of the lane's own margins and the half channels at the edges.
 
@@ -201,9 +202,9 @@ The top's tree is built by ``flow/cluster/clock_tree.tcl`` after placement.
 * The trunk runs from the ``clk`` pin at the north centre down the central channel to the spine's centre, as SLVT ``BUFx12f`` buffers about every 130 um on M6 and M7 only. On M4 the router had made the east branch 8 ps slower than the west.
 * From there, balanced branches along the spine's centre line reach four taps, one at the centre of each column.
 * Each tap drives the clock pins of the upper and the lower lane of its column directly.
-* The column's registers, its boundary registers among them, hang on the same tap through a chain of ``BUFx4`` buffers. The chain's length is set after the tree is built, from the lane's mean register arrival that the lane's timing views record, so that the top's registers are clocked with the lanes' registers rather than with the lane's latest SRAM pin.
+* The column's registers, its boundary registers among them, hang on the same tap through a chain of ``BUFx2`` buffers. The chain's length is set after the tree is built, from the lane's mean register arrival that the lane's timing views record, so that the top's registers are clocked with the lanes' registers rather than with the lane's latest SRAM pin. A stage takes about 19 ps, so a column lands within about 10 ps of its target. With ``BUFx4`` stages of 26 ps, 525 registers were more than 15 ps away.
 
-After extraction at SS the lane clock pins were reached at 193 to 200 ps and the top's registers at 433 to 448 ps, against 440 ps at the lanes' registers (``runs/top_first_route.rst``).
+At SS, with parasitics estimated after the tree, the lane clock pins are reached at 209.3 to 210.2 ps and the top's registers at 431.4 to 446.7 ps, against 434.4 ps at the lanes' registers (the pins' mean plus the lane's 224.6 ps). At FF the top's registers lead the lanes' by about 17 ps on average (275.5 against 292.6 ps). The budgets hold at SS only, and hold at FF is repaired against the fast views.
 
 .. list-table:: Clock budgets at SS
    :header-rows: 1
@@ -274,21 +275,21 @@ Static drop scales with current, so the 3% per rail at 1.25 times the workload's
      - 0.5%
      - 0.625%
 
-No drop analysis has run yet. The platform gives M8 and M9 no resistance, so the flow's own analysis needs ``set_layer_rc`` on both (8.4e-3 and 8.9e-3 from the extraction rules) before it can run.
+The drop is judged by the sign-off command's ``ir`` check at each level: the lane at each of its eight placements, fed at the points below, and the top from the bumps, with each lane's current from its own run (``runs/second_pass.rst``). The platform gives M8 and M9 no resistance, so the flow's own final report sets them with ``set_layer_rc`` (8.4e-3 and 8.9e-3 from the extraction rules).
 
 Bumps
 ~~~~~
 
 ``scripts/bump_map.py`` writes the bump map from the die's size. Bumps stand on a 50 um pitch in as many columns and rows as fit with the whole 16 um pad inside the die, centred on it. VDD and VSS alternate in both directions, VDD at the south-west corner. The M9 pairs are placed so that straps stand a quarter and three quarters of the M9 pitch either side of every bump column, which puts two straps of each net under every pad. Each pad is modelled by three points, 5.3 um apart, along each strap of its own net under it. These points are the ``[power] sources`` of the sign-off configuration. The script fails when a pad covers fewer than two straps of its net.
 
-In the run, the die took 12 columns and 10 rows, 60 bumps of each net, and 360 source points of each net.
+On the die of 623.808 x 507.600 um this gives 13 columns and 10 rows, 65 bumps of each net, and 390 source points of each net (*run*).
 
 Lane feed points
 ~~~~~~~~~~~~~~~~
 
 ``scripts/lane_feeds.py`` takes the V7 vias where the cluster's M8 straps land on a lane's M7 straps, moves them into the lane's own frame (undoing R0 or MX) and checks each against the lane's M7 pins. These are the feed points of the lane's own drop analysis at that placement. The script also lists the bumps over the lane in the lane's frame, and fails when a lane gets no feed on a net.
 
-In the run, each lane got 299 feeds on one net and 286 on the other, the upper row with more on VDD and the lower row with more on VSS, since MX reverses the order of each M8 pair. The feed points form two sets, one for each row. The bump array lies differently over every column (the first bump stands 27.832, 24.040, 20.248 and 16.456 um from the lane's west edge in columns 0 to 3), and its net swaps from one column to the next and between the rows. The lane's drop must therefore be analysed at all eight placements.
+Each lane gets 1,196 feeds on one net and 1,144 on the other (*run*), the upper row with more on VDD and the lower row with more on VSS, since MX reverses the order of each M8 pair. The feed points form two sets, one for each row. The bump array lies differently over every column (the first bump stands 7.152, 1.200, 45.248 and 39.296 um from the lane's west edge in columns 0 to 3), and its net swaps from one column to the next and between the rows. The lane's drop is therefore analysed at all eight placements.
 
 Flow
 ----
@@ -332,4 +333,4 @@ The top's flow is the stock flow with hooks in ``flow/cluster``.
      - after detailed placement
      - placement check, supply check of both nets, placed DEF
 
-Not yet run: the clock tree, routing, timing, drop analysis and the sign-off checks of the cluster.
+The clock tree hooks (``cts_pre.tcl``, ``cts_post.tcl`` with ``clock_tree.tcl``) and the final report hooks (``final_pre.tcl``, ``final_post.tcl``) follow these. The sign-off runs of both levels are in ``runs/second_pass.rst``.

@@ -117,3 +117,13 @@ One row per run that decided something, failed ones included. Slack figures are 
      - n/a
      - n/a
      - ``coverage_mutants.rst``
+   * - lane, second pass
+     - ``5008684``
+     - whole sign-off: SIGNOFF PASS (29 checks) on its third run, after a run with ``--record``
+     - +43.9 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0
+     - 15,369
+     - ``second_pass.rst``
