@@ -78,6 +78,32 @@ The survivors are the two of ``coverage_mutants.rst``: the reset of ``read_valid
 
 The drop on VSS is now the worse rail, at a clock leaf buffer east of ``u_result`` in the port band. The straps of the top's smaller die land on other M7 pins of the lane than before.
 
+Worst paths of the lane
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From the third whole run's timing reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Slack
+     - Path
+   * - ``func``, SS, setup
+     - +43.9 ps
+     - ``u_quant.u_precompute.distance_6[15]`` to ``distortion_7[89]``, 1.137 ns of data path through 14 full adders of the distortion sum
+   * - ``func``, FF, hold
+     - +6.3 ps
+     - ``u_quant.u_precompute.magnitude_2[6]`` to ``square_2[10]``
+   * - ``func``, SS, hold
+     - +23.4 ps
+     - ``u_ctrl.rate_addr[4]`` to ``u_quant.u_traceback.g_row[63].value[18]``
+   * - ``shift``, SS, setup
+     - +3,761 ps
+     - from the input port ``job_data[1]``
+
+The setup path is the quantizer's distortion sum, as in every run since the first trial. With the derates its capture clock arrives 39.4 ps before its launch clock, and 24.5 ps of that comes back as common path pessimism.
+
 Lane drop at each placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
