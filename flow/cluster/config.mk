@@ -76,10 +76,14 @@ export CLUSTER_BUMP_PAD = 16
 export CLUSTER_M7_WIDTH = 0.544
 export CLUSTER_M7_SPACING = 0.352
 export CLUSTER_M7_PITCH = 5.4
-export CLUSTER_M8_WIDTH = 1.6
+# With the lanes' current the top dropped 2.38% on VSS at 1.6 um straps of
+# M8 and M9 every 10 um, against its 1.9%. M9 pairs every 5 um, 1.44 um
+# wide, keep the 1 um spacing that long M9 edges need, and M8 at 2.0 um is
+# its widest. Together they gave 1.73%; M9 alone gave 1.90%.
+export CLUSTER_M8_WIDTH = 2.0
 export CLUSTER_M8_PITCH = 10
-export CLUSTER_M9_WIDTH = 1.6
-export CLUSTER_M9_PITCH = 10
+export CLUSTER_M9_WIDTH = 1.44
+export CLUSTER_M9_PITCH = 5
 export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(CLUSTER_FLOW)/floorplan_checks.tcl
 
