@@ -359,6 +359,23 @@ equivalence-top: top
 	@echo "equivalence of rdo_cluster: $(TOP_EQUIVALENCE)"
 	@$(call prove_equivalence,$(TOP_EQUIVALENCE),rdo_cluster,$(TOP_RESULTS)/6_final.odb,res_ready,--blackbox rdo_lane --remove-port scan_out,$(TOP_FILES))
 
+# TOP DRC OVER THE LANES' SRAMS
+# The lane's own run takes its SRAMs as black boxes with their LEF pins.
+# The top's deck reads the lanes' GDS, in which the SRAMs have no layout,
+# so the vias onto the SRAMs' M4 supply bars stand alone and break M4.W.3. The script holds every such marker of the top's whole run to the
+# SRAMs' footprints, and must fail on a copy with one marker in the spine.
+DRC_MACROS = $(PYTHON) scripts/check_drc_macros.py --rule M4.W.3 --top-def build/signoff/rdo_cluster/layout/final.def \
+	--lane-def $(LANE_RESULTS)/6_final.def --lef $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+TOP_VIOLATIONS := build/signoff/rdo_cluster/drc/violations.txt
+.PHONY: check-drc-macros
+check-drc-macros:
+	$(DRC_MACROS) --violations $(TOP_VIOLATIONS)
+	@mkdir -p $(TOP)/faults
+	@{ cat $(TOP_VIOLATIONS); echo "M4.W.3 311.000 253.800 311.000 253.896"; } > $(TOP)/faults/violations_spine.txt
+	@if $(DRC_MACROS) --violations $(TOP)/faults/violations_spine.txt > $(TOP)/faults/drc_macros.log 2>&1; then \
+		echo "check_drc_macros.py passed a marker in the spine"; exit 1; \
+	else grep "^FAIL" $(TOP)/faults/drc_macros.log; echo "check_drc_macros.py failed a marker in the spine, as it must"; fi
+
 # PICTURES
 # The layout pictures in doc/images are drawn from the routed DEF of each
 # level.

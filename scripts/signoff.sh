@@ -45,6 +45,7 @@ step signoff_rdo_cluster signed_off signoff/rdo_cluster.toml
 # OWN CHECKS
 lane_def=build/lane/orfs/results/asap7/rdo_lane/base/6_final.def
 top_def=build/top/orfs/results/asap7/rdo_cluster/base/6_final.def
+step drc_macros make check-drc-macros
 step slvt_lane python3 scripts/check_slvt.py "$lane_def"
 step slvt_top python3 scripts/check_slvt.py "$top_def"
 step utilization_lane python3 scripts/check_utilization.py "$lane_def"
