@@ -23,8 +23,8 @@ step() {
     fi
 }
 
-# Sign-off checks run in CI; coverage joins at RTL freeze.
-checks=lock,design,bench,mutants
+# Sign-off checks run in CI, coverage among them since the RTL freeze.
+checks=lock,design,bench,coverage,mutants
 
 # MODEL
 step model python3 model/test_model.py
