@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by reviewers who had no part in it. A second set of cases (S1 to S4) came from a later reading of the plan and the requirements. Each finding below changed the specification as stated, and each has a test or run that covers it. The last column gives the state of that test at the commit that last touched this file. The benches' states come from the sign-off command's bench, coverage and gate-level checks of the lane's whole run (``runs/lane_full_signoff.rst``) and from the cluster bench, whose runs all pass.
+The plan was reviewed against the requirements before design work started, by reviewers who had no part in it. A second set of cases (S1 to S4) came from a later reading of the plan and the requirements. Each finding below changed the specification as stated, and each has a test or run that covers it. The last column gives the state of that test at the commit that last touched this file. The benches' states come from the sign-off command's bench, coverage and gate-level checks of both levels' whole runs (``runs/second_pass.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -42,13 +42,13 @@ The plan was reviewed against the requirements before design work started, by re
      - The top's mesh, with each rail's bumps about 70 um apart on a thin M9, needs 1.1 to 3.4% at 1.25 times the peak power, against the 1.25% first given to the top.
      - The 3% at 1.25x is shared as 2.375% for the top and 0.625% for the lane (1.9% and 0.5% at the workload's power). Bumps are modelled by their pad footprint on M9.
      - top IR run, and a lane IR run at each of the eight placements
-     - open: the lane passes at all eight placements (0.346% worst rail); the top with the lanes' current is not judged yet
+     - open: the lane passes at all eight placements (0.472% worst rail). The top's whole run with the lanes' current failed at 2.384%; its grid was widened and reads 1.651% (VDD) and 1.730% (VSS), 2.163% at 1.25 times the power in a power and drop run (``runs/second_pass.rst``)
    * - R6
      - high
      - With the job bus's common clock point at the spine centre, 5% derate on the two branches adds 43 ps, so flat skew reaches 108 ps and the latest register 593 ps of insertion.
      - The skew budget carries OCV (40 ps in a lane, 10 ps between lane pins, 15 ps for top registers, 45 ps of derate). Boundary registers have their own copy per column, clocked from that column's tap.
      - the flat clock insertion and skew script, at SS with derates
-     - open: flat check not run; the lane alone has 18 ps of skew and 240 ps of latency
+     - passes: 85.2 ps of skew and 493.0 ps of insertion over 142,391 clock pins (``runs/second_pass.rst``)
    * - R7
      - medium
      - A west macro column of ``u_result``, two tiles and a kernel copy is 182 um in a 158 um core, and the tiles can't stand side by side.

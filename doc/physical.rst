@@ -248,10 +248,10 @@ Grids
      - vertical, 0.544 um, pairs every 5.4 um, one pair on the die's centre line, over the spine and channels only
    * - M8
      - none
-     - horizontal, 1.6 um, pairs every 10 um, symmetric about the spine's centre line
+     - horizontal, 2.0 um (the deck's widest), pairs every 10 um, symmetric about the spine's centre line
    * - M9
      - none
-     - vertical, 1.6 um, pairs every 10 um, placed from the bump columns: the cluster's supply pins
+     - vertical, 1.44 um, pairs every 5 um (1.06 um apart, where long M9 edges need 1 um), placed from the bump columns: the cluster's supply pins
 
 The spine's rails reach M7 through via stacks, the M7 straps reach M8, and M8 reaches M9. Over each lane the M8 straps land on the lane's M7 straps. Vias between M6 and M7 use a cut pitch of 0.078 um and vias between M8 and M9 one of 0.114 um, since the default arrays break the rule deck's spacing. Routing blockages on M7 over every lane keep the cluster's own M7 straps, and its signals, off the lanes' supply pins, which the lane's LEF need not block.
 
@@ -280,9 +280,9 @@ The drop is judged by the sign-off command's ``ir`` check at each level: the lan
 Bumps
 ~~~~~
 
-``scripts/bump_map.py`` writes the bump map from the die's size. Bumps stand on a 50 um pitch in as many columns and rows as fit with the whole 16 um pad inside the die, centred on it. VDD and VSS alternate in both directions, VDD at the south-west corner. The M9 pairs are placed so that straps stand a quarter and three quarters of the M9 pitch either side of every bump column, which puts two straps of each net under every pad. Each pad is modelled by three points, 5.3 um apart, along each strap of its own net under it. These points are the ``[power] sources`` of the sign-off configuration. The script fails when a pad covers fewer than two straps of its net.
+``scripts/bump_map.py`` writes the bump map from the die's size. Bumps stand on a 50 um pitch in as many columns and rows as fit with the whole 16 um pad inside the die, centred on it. VDD and VSS alternate in both directions, VDD at the south-west corner. The M9 pairs are placed so that straps stand a quarter and three quarters of the M9 pitch either side of every bump column, which puts three straps of the pad's own net under every pad. Each pad is modelled by three points, 5.3 um apart, along each strap of its own net under it. These points are the ``[power] sources`` of the sign-off configuration. The script fails when a pad covers fewer than two straps of its net.
 
-On the die of 623.808 x 507.600 um this gives 13 columns and 10 rows, 65 bumps of each net, and 390 source points of each net (*run*).
+On the die of 623.808 x 507.600 um this gives 13 columns and 10 rows, 65 bumps of each net, and 585 source points of each net (*run*). With the lanes' current, the first grid (1.6 um straps of M8 and M9 every 10 um) dropped 2.384% against the top's 1.9%, and the present one drops 1.730% (``runs/second_pass.rst``).
 
 Lane feed points
 ~~~~~~~~~~~~~~~~

@@ -127,3 +127,33 @@ One row per run that decided something, failed ones included. Slack figures are 
      - 0
      - 15,369
      - ``second_pass.rst``
+   * - top, second pass
+     - ``5008684``
+     - whole sign-off: 26 checks pass; ir, drc (M4.W.3 over the lanes' SRAMs), goals fail
+     - +191.7 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 40,877 (M4.W.3)
+     - 3,304 + 8 lanes
+     - ``second_pass.rst``
+   * - top, grid trials and the new grid
+     - ``8e71b77``
+     - power and drop alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 3,304 + 8 lanes
+     - ``second_pass.rst``
+   * - flat cluster
+     - ``5008684``
+     - flat timing and clock checks
+     - +43.2 (flat)
+     - 0
+     - +3.3 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - ``second_pass.rst``
