@@ -164,6 +164,6 @@ On the build of ``5008684``:
      - the same, 142,391 clock pins
      - PASS, insertion 493.0 ps, skew 85.2 ps
 
-The flat timing check first failed on this build: it counted the reserved inputs ``res_data[63:48]``, which no pin reads, as drivers without parasitics. Such ports now pass like an unused SRAM output. The top's outputs came from a sign-off run of the parasitics alone (``--only parasitics``) on the same layout as the top's whole run.
+The flat timing check first failed on this build: it counted the reserved inputs ``res_data[63:48]``, which no pin reads, as drivers without parasitics. Such ports now pass like an unused SRAM output. The flat scripts ran first on the top's outputs from a run of the parasitics alone (``--only parasitics``), and again on the top's whole-run outputs of the same layout, with the same figures. The reset and scan simulations of the top read the netlist of the first of these.
 
 Each script was also seen to fail on a faulty input of its own: a netlist with a third of its cells swapped to SLVT, a DEF without routing, a top whose core reset never asserts, a scan flop with SE tied low, a stand-in lane with a 300-inverter path, one lane's clock delayed by 40 buffers, and a lane read with the top's parasitics.
