@@ -120,3 +120,10 @@ max = 224
 figure = "ir_drop_at_peak_pct"
 value = "ir_drop_pct * 1.25"
 max = 2.375
+
+# OUTLINE
+# Set at RTL freeze: 623.808 x 507.600 um, two rows of four lanes of
+# 146.448 x 231.120 um with their channels, edges and spine.
+[[goal]]
+figure = "die_area_um2"
+max = 316645

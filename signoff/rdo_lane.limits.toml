@@ -40,3 +40,10 @@ max = 256
 figure = "ir_drop_at_peak_pct"
 value = "ir_drop_pct * 1.25"
 max = 0.625
+
+# OUTLINE
+# Set at RTL freeze: 146.448 x 231.120 um, the die that 54% routed
+# utilization of the 1:1.6 core gives the frozen lane.
+[[goal]]
+figure = "die_area_um2"
+max = 33848
