@@ -1,56 +1,66 @@
 #!/usr/bin/env bash
-# Runs the CI steps in order and closes with a count of passed and failed steps.
+# Runs the CI steps in two streams side by side and closes with a count of passed and failed steps.
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+out=${BUILD:-build}/ci
+rm -rf "$out"
+mkdir -p "$out"
 
+# Each step appends its verdict to its stream's file, so that the two
+# streams can run at once and be counted at the end.
 step() {
-    local name=$1
-    shift
-    local log=build/ci/$name.log
+    local stream=$1 name=$2
+    shift 2
+    local log=$out/$name.log
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name ($((SECONDS - start)) s)"
+        echo "PASS  $name ($((SECONDS - start)) s)" | tee -a "$out/$stream.verdicts"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 15 "$log" | sed 's/^/      /'
+        { echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+          tail -n 15 "$log" | sed 's/^/      /'; } | tee -a "$out/$stream.verdicts"
     fi
 }
 
 # Sign-off checks run in CI, coverage among them since the RTL freeze.
 checks=lock,design,bench,coverage,mutants
 
-# MODEL
-step model python3 model/test_model.py
+# CLUSTER STREAM
+# The cluster's mutation check is the longest step (about 20 minutes at
+# four threads), so it runs alone on eight threads while the rest follows.
+cluster_stream() {
+    step cluster signoff_rdo_cluster signoff run signoff/rdo_cluster.toml --only "$checks" \
+        --out "$out/signoff_rdo_cluster" -j 8
+}
 
-# LOCK, DESIGN AND BENCHES
-for level in rdo_lane rdo_cluster; do
-    step "signoff_$level" signoff run "signoff/$level.toml" --only "$checks" --out "build/ci/signoff_$level" -j 4
-done
+# LANE STREAM
+lane_stream() {
+    step lane model python3 model/test_model.py
+    step lane signoff_rdo_lane signoff run signoff/rdo_lane.toml --only "$checks" \
+        --out "$out/signoff_rdo_lane" -j 4
+    step lane lane_place make place-lane
+    step lane lane_floorplan_check make check-floorplan-lane
+    step lane lane_equivalence make equivalence-lane
+    step lane lane_slvt python3 scripts/check_slvt.py "${BUILD:-build}/lane/orfs/results/asap7/rdo_lane/base/3_3_place_gp.def"
+    step lane reset_rtl bash scripts/reset_xsim.sh
+    step lane early_rdo_lane make early-lane
+    step lane early_rdo_cluster make early-cluster
+}
 
-# LANE FLOW TO GLOBAL PLACEMENT
-step lane_place make place-lane
-step lane_floorplan_check make check-floorplan-lane
-step lane_equivalence make equivalence-lane
-
-step lane_slvt python3 scripts/check_slvt.py "${BUILD:-build}/lane/orfs/results/asap7/rdo_lane/base/3_3_place_gp.def"
-
-# RESET IN FOUR STATES
-step reset_rtl bash scripts/reset_xsim.sh
-
-# EARLY SIGN-OFF OF EACH LEVEL
-step early_rdo_lane make early-lane
-step early_rdo_cluster make early-cluster
+start=$SECONDS
+cluster_stream &
+cluster_pid=$!
+lane_stream
+wait $cluster_pid
 
 echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
+cat "$out"/*.verdicts > "$out/verdicts"
+passed=$(grep -c '^PASS' "$out/verdicts")
+failed=$(grep -c '^FAIL' "$out/verdicts")
+grep '^FAIL' "$out/verdicts" | sed 's/^FAIL  /failed: /'
+expected=10
+if [ $((passed + failed)) -ne $expected ]; then
+    echo "$((passed + failed)) of $expected steps reported"
+    failed=$((failed + expected - passed - failed))
+fi
+echo "$passed passed, $failed failed in $((SECONDS - start)) s"
 [ "$failed" -eq 0 ]

@@ -2,67 +2,87 @@
 # Builds every level to GDS, runs the sign-off command on each and then the project's own checks.
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff_logs
-passed=0
-failed=0
-failures=()
-cores=${SIGNOFF_CORES:-4}
+logs=build/signoff_logs
+rm -rf "$logs"
+mkdir -p "$logs"
+cores=${SIGNOFF_CORES:-8}
 
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from the whole runs' figures.
+record=()
+[ -n "${SIGNOFF_RECORD:-}" ] && record=(--record)
+
+# Each step appends its verdict to its stream's file, so that streams can
+# run side by side and be counted at the end.
 step() {
-    local name=$1
-    shift
-    local log=build/signoff_logs/$name.log
-    current=$name
+    local stream=$1 name=$2
+    shift 2
+    local log=$logs/$name.log
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name ($((SECONDS - start)) s)"
+        echo "PASS  $name ($((SECONDS - start)) s)" | tee -a "$logs/$stream.verdicts"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 8 "$log" | sed 's/^/      /'
+        { echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+          tail -n 8 "$log" | sed 's/^/      /'; } | tee -a "$logs/$stream.verdicts"
+        return 1
     fi
 }
 
 # The sign-off command exits 0 on PASS, OPEN and PARTIAL; only PASS counts here.
 signed_off() {
-    signoff run "$@" -j "$cores" || return 1
-    grep -q "^SIGNOFF PASS" "build/signoff_logs/$current.log"
+    local log=$1
+    shift
+    signoff run "$@" "${record[@]}" -j "$cores" || return 1
+    grep -q "^SIGNOFF PASS" "$log"
 }
 
+start=$SECONDS
+
 # BUILD
-step build make lane lane-views top
-step supply_sources make check-bump-sources check-lane-feeds
+# The top's synthesis does not wait for the lane.
+step main build_lane_and_top_netlist make -j 2 lane-views synth-top
+step main build_top make top
+step main supply_sources make check-bump-sources check-lane-feeds
 
 # LANE
-step signoff_rdo_lane signed_off signoff/rdo_lane.toml
-step lane_ir make -j 4 lane-ir
+# The drop at the eight placements runs beside the lane's and the top's
+# whole runs. The top's levels check reads the lane's whole run, so the top
+# starts once the lane has passed.
+step lane_ir lane_ir make -j 4 lane-ir SIGNOFF_JOBS=2 &
+lane_ir_pid=$!
+step main signoff_rdo_lane signed_off "$logs/signoff_rdo_lane.log" signoff/rdo_lane.toml
 
 # TOP
-step signoff_rdo_cluster signed_off signoff/rdo_cluster.toml
+step main signoff_rdo_cluster signed_off "$logs/signoff_rdo_cluster.log" signoff/rdo_cluster.toml
+wait $lane_ir_pid
 
 # OWN CHECKS
 lane_def=build/lane/orfs/results/asap7/rdo_lane/base/6_final.def
 top_def=build/top/orfs/results/asap7/rdo_cluster/base/6_final.def
-step drc_macros make check-drc-macros
-step slvt_lane python3 scripts/check_slvt.py "$lane_def"
-step slvt_top python3 scripts/check_slvt.py "$top_def"
-step utilization_lane python3 scripts/check_utilization.py "$lane_def"
-step views_lane python3 scripts/check_views.py build/lane/views/rdo_lane_slow.lib build/lane/views/rdo_lane_typical.lib build/lane/views/rdo_lane_fast.lib
-step power_scripts make check-power-scripts
-step reset_rtl bash scripts/reset_xsim.sh
-step reset_netlists bash scripts/reset_xsim.sh --lane-netlist build/signoff/rdo_lane/layout/final.v \
-    --cluster-netlist build/signoff/rdo_cluster/layout/final.v
-step scan_lane bash scripts/scan_shift_sim.sh --lane-netlist build/signoff/rdo_lane/layout/final.v
-step scan_top bash scripts/scan_shift_sim.sh --cluster-netlist build/signoff/rdo_cluster/layout/final.v \
-    --lane-netlist build/signoff/rdo_lane/layout/final.v
-step flat_timing make flat-timing
-step flat_clock make flat-clock
+lane_netlist=build/signoff/rdo_lane/layout/final.v
+top_netlist=build/signoff/rdo_cluster/layout/final.v
+step main drc_macros make check-drc-macros
+step main slvt_lane python3 scripts/check_slvt.py "$lane_def"
+step main slvt_top python3 scripts/check_slvt.py "$top_def"
+step main utilization_lane python3 scripts/check_utilization.py "$lane_def"
+step main views_lane python3 scripts/check_views.py build/lane/views/rdo_lane_slow.lib \
+    build/lane/views/rdo_lane_typical.lib build/lane/views/rdo_lane_fast.lib
+step main power_scripts make check-power-scripts
+step main reset_rtl bash scripts/reset_xsim.sh
+step main reset_netlists bash scripts/reset_xsim.sh --lane-netlist "$lane_netlist" --cluster-netlist "$top_netlist"
+step main scan_lane bash scripts/scan_shift_sim.sh --lane-netlist "$lane_netlist"
+step main scan_top bash scripts/scan_shift_sim.sh --cluster-netlist "$top_netlist" --lane-netlist "$lane_netlist"
+step main flat_timing make flat-timing
+step main flat_clock make flat-clock
 
 echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
+cat "$logs"/*.verdicts > "$logs/verdicts"
+passed=$(grep -c '^PASS' "$logs/verdicts")
+failed=$(grep -c '^FAIL' "$logs/verdicts")
+grep '^FAIL' "$logs/verdicts" | sed 's/^FAIL  /failed: /'
+expected=18
+if [ $((passed + failed)) -ne $expected ]; then
+    echo "$((passed + failed)) of $expected steps reported"
+    failed=$((failed + expected - passed - failed))
+fi
+echo "$passed passed, $failed failed in $((SECONDS - start)) s"
 [ "$failed" -eq 0 ]
