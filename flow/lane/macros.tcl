@@ -82,9 +82,14 @@ proc lane_place_macros {} {
     }
 
     # RESULT RAM
+    # Six sites west of the centre. Centred, the first VSS strap on M5 east
+    # of it fell between the grid's cut and the rows' cut, so the rows
+    # beside it hung from the next strap 5.4 um away on their M2 rails, the
+    # lane's worst drop (2.97 mV against 2.06 anywhere else).
     set result [lane_find_macro $block fakeram_256x64 *u_result*]
     set width [[$result getMaster] getWidth]
-    lane_place $grid $result MY [expr {([$core xMin] + [$core xMax] - $width) / 2}] $base
+    set shift [expr {6 * [dict get $grid site]}]
+    lane_place $grid $result MY [expr {([$core xMin] + [$core xMax] - $width) / 2 - $shift}] $base
 
     # KEEP-OUTS
     # Rows are cut round the macros by the tap step; these blockages keep
