@@ -72,8 +72,9 @@ LANE_FILES = $(call json_list,$(LANE_DESIGN),files)
 LANE_INC = $(call json_list,$(LANE_DESIGN),inc)
 LANE_SDC := constraints/rdo_lane.sdc
 LANE_NETLIST := $(LANE)/synth/rdo_lane.v
-# The views script reads the finished lane and does not change it.
-LANE_FLOW_FILES := $(sort $(filter-out flow/lane/views.tcl,$(wildcard flow/lane/*)) $(wildcard flow/common/*))
+# The views scripts read the finished lane and do not change it.
+LANE_FLOW_FILES := $(sort $(filter-out flow/lane/views.tcl flow/lane/views_handoff.tcl,$(wildcard flow/lane/*)) \
+	$(wildcard flow/common/*))
 LANE_ORFS := $(abspath $(LANE)/orfs)
 LANE_RESULTS := $(LANE_ORFS)/results/asap7/rdo_lane/base
 LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/lane/config.mk) \
@@ -195,7 +196,8 @@ synth-top: $(TOP_STAMPS)/synth.done
 # TOP LAYOUT
 # The top reads the lane through its views, and merges the lane's GDS.
 TOP_NETLIST := $(TOP)/synth/rdo_cluster.v
-TOP_FLOW_FILES := $(sort $(wildcard flow/cluster/* flow/common/*))
+# The hand-off views script reads the finished top and does not change it.
+TOP_FLOW_FILES := $(sort $(filter-out flow/cluster/views.tcl,$(wildcard flow/cluster/* flow/common/*)))
 TOP_ORFS := $(abspath $(TOP)/orfs)
 TOP_RESULTS := $(TOP_ORFS)/results/asap7/rdo_cluster/base
 TOP_LOGS := $(TOP_ORFS)/logs/asap7/rdo_cluster/base
@@ -400,6 +402,115 @@ flat-timing:
 
 flat-clock:
 	$(FLAT_TIMER) scripts/clock_check.tcl
+
+# HAND-OFF VIEWS
+# Each level gets a folder under VIEWS_DIR with its GDS, abstract, timing
+# views at the slow, typical and fast corners, netlist, parasitics, SDC of
+# each mode and routed database, the latter also as DEF since the
+# database is in the router's own format. The lane's abstract and timing views are
+# the ones that the top was built with. The top's GDS already holds the
+# lanes' layout and is copied as it is, and the check compares its lane
+# cell with the lane's GDS. One SPEF serves all corners because the
+# extraction rules have a single model. Each session runs on VIEWS_CORES
+# threads, and make -j runs them side by side. The check is also run once
+# on the lane's views without the SPEF, which it must fail.
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_CORES ?= 4
+VIEWS_WORK := $(abspath $(VIEWS_DIR)/work)
+LANE_HANDOFF := $(abspath $(VIEWS_DIR)/rdo_lane)
+CLUSTER_HANDOFF := $(abspath $(VIEWS_DIR)/rdo_cluster)
+VIEW_MODES := func shift
+
+# $(call handoff_names,FOLDER,BLOCK)
+handoff_names = $(addprefix $(1)/$(2),.gds .lef .v .spef .odb .def $(foreach view,$(VIEW_CORNERS),_$(view).lib) \
+	$(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+LANE_HANDOFF_FILES := $(call handoff_names,$(LANE_HANDOFF),rdo_lane)
+CLUSTER_HANDOFF_FILES := $(call handoff_names,$(CLUSTER_HANDOFF),rdo_cluster)
+
+# The sessions keep their logs and scratch files out of the flow's folders.
+# $(call handoff_session,FLOW,LEVEL,SCRIPT,VIEW,VARIABLES)
+handoff_session = mkdir -p $(VIEWS_WORK)/$(2) && $(call logged,$(1) NUM_CORES=$(VIEWS_CORES) \
+	LOG_DIR=$(VIEWS_WORK)/$(2)/logs OBJECTS_DIR=$(VIEWS_WORK)/$(2)/objects REPORTS_DIR=$(VIEWS_WORK)/$(2)/reports \
+	run RUN_SCRIPT=$(abspath $(3)) RUN_LOG_NAME_STEM=$(4) HANDOFF_VIEW=$(4) $(5),$(VIEWS_WORK)/$(2)/$(4).log)
+LANE_SESSION = $(call handoff_session,$(LANE_FLOW),rdo_lane,flow/lane/views_handoff.tcl,$(1),LANE_HANDOFF=$(LANE_HANDOFF))
+CLUSTER_SESSION = $(call handoff_session,$(TOP_FLOW),rdo_cluster,flow/cluster/views.tcl,$(1),\
+	CLUSTER_HANDOFF=$(CLUSTER_HANDOFF) LANE_HANDOFF=$(LANE_HANDOFF) HANDOFF_SRAM_LIBS="$(SRAM_LIBS)")
+
+# LANE
+$(addprefix $(LANE_HANDOFF)/rdo_lane,.gds .odb .def .v): $(LANE_HANDOFF)/rdo_lane.%: $(LANE_STAMPS)/route.done
+	@mkdir -p $(@D)
+	cp $(LANE_RESULTS)/6_final.$* $@
+
+$(addprefix $(LANE_HANDOFF)/,rdo_lane.lef $(notdir $(LANE_LIBS))): $(LANE_HANDOFF)/%: $(LANE_STAMPS)/views.done
+	@mkdir -p $(@D)
+	cp $(LANE_VIEWS)/$* $@
+
+$(LANE_HANDOFF)/rdo_lane.spef: $(LANE_STAMPS)/route.done flow/lane/views_handoff.tcl
+	@echo "parasitics of rdo_lane: $(VIEWS_WORK)/rdo_lane/parasitics.log"
+	@$(call LANE_SESSION,parasitics)
+
+$(LANE_HANDOFF)/rdo_lane_%.sdc: $(LANE_HANDOFF)/rdo_lane.spef $(LANE_SDC) flow/lane/views_handoff.tcl
+	@echo "$* constraints of rdo_lane: $(VIEWS_WORK)/rdo_lane/$*.log"
+	@$(call LANE_SESSION,$*)
+
+# CLUSTER
+$(addprefix $(CLUSTER_HANDOFF)/rdo_cluster,.gds .odb .def .v): $(CLUSTER_HANDOFF)/rdo_cluster.%: $(TOP_STAMPS)/final.done
+	@mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.$* $@
+
+$(CLUSTER_HANDOFF)/rdo_cluster.lef $(CLUSTER_HANDOFF)/rdo_cluster.spef &: $(TOP_STAMPS)/final.done flow/cluster/views.tcl
+	@echo "abstract and parasitics of rdo_cluster: $(VIEWS_WORK)/rdo_cluster/layout.log"
+	@$(call CLUSTER_SESSION,layout)
+
+$(CLUSTER_HANDOFF)/rdo_cluster_%.lib: $(CLUSTER_HANDOFF)/rdo_cluster.spef $(LANE_HANDOFF)/rdo_lane_%.lib $(TOP_SDC) \
+		flow/cluster/views.tcl
+	@echo "$* timing view of rdo_cluster: $(VIEWS_WORK)/rdo_cluster/$*.log"
+	@$(call CLUSTER_SESSION,$*)
+
+$(CLUSTER_HANDOFF)/rdo_cluster_%.sdc: $(CLUSTER_HANDOFF)/rdo_cluster.spef $(LANE_HANDOFF)/rdo_lane_slow.lib $(TOP_SDC) \
+		flow/cluster/views.tcl
+	@echo "$* constraints of rdo_cluster: $(VIEWS_WORK)/rdo_cluster/$*.log"
+	@$(call CLUSTER_SESSION,$*)
+
+# CHECKS
+.PHONY: views views-lane views-cluster
+views-lane: $(LANE_HANDOFF_FILES)
+	$(PYTHON) scripts/check_handoff.py $(LANE_HANDOFF) --supply-layer M7
+
+views-cluster: $(CLUSTER_HANDOFF_FILES) $(LANE_HANDOFF)/rdo_lane.gds
+	$(PYTHON) scripts/check_handoff.py $(CLUSTER_HANDOFF) --pin-edges west east north --supply-layer M9 \
+		--block-gds $(LANE_HANDOFF)/rdo_lane.gds
+
+views: views-lane views-cluster
+	@rm -rf $(VIEWS_DIR)/faults && mkdir -p $(VIEWS_DIR)/faults/rdo_lane
+	@ln -s $(filter-out %.spef,$(LANE_HANDOFF_FILES)) $(VIEWS_DIR)/faults/rdo_lane
+	@if $(PYTHON) scripts/check_handoff.py $(VIEWS_DIR)/faults/rdo_lane > $(VIEWS_DIR)/faults/no_spef.log 2>&1; then \
+		echo "check_handoff.py passed the lane's views without the SPEF"; exit 1; \
+	else grep "^FAIL" $(VIEWS_DIR)/faults/no_spef.log; echo "check_handoff.py failed the lane's views without the SPEF, as it must"; fi
+
+# DROP REPORTS
+# One text report for each lane placement and one for the top, with a
+# summary table, from the runs of lane-ir and the cluster's whole sign-off
+# run, which this target does not start. The drop at the peak is scaled as
+# each level's limits file scales it. The script is also run once on a
+# copy of u_lane_0's report whose VSS drop reads "n/a", which it must fail.
+IR_REPORTS ?= $(BUILD)/ir_reports
+IR_REPORT = $(PYTHON) scripts/ir_report.py --lane-limits signoff/rdo_lane.limits.toml \
+	--top-run $(BUILD)/signoff/rdo_cluster --top-limits signoff/rdo_cluster.limits.toml
+.PHONY: ir-reports
+ir-reports:
+	@rm -rf $(IR_REPORTS)
+	$(IR_REPORT) --lane-runs $(addprefix $(LANE_IR)/u_lane_,$(LANE_PLACEMENTS)) --out $(IR_REPORTS)
+	@mkdir -p $(IR_REPORTS)/faults/u_lane_0
+	@ln -s $(abspath $(LANE_IR)/u_lane_0/ir) $(IR_REPORTS)/faults/u_lane_0/ir
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		[item.update(text="n/a") for item in report["checks"]["ir"]["items"] if item["name"] == "drop/VSS"]; \
+		json.dump(report, open(sys.argv[2], "w"))' \
+		$(LANE_IR)/u_lane_0/report.json $(IR_REPORTS)/faults/u_lane_0/report.json
+	@if $(IR_REPORT) --lane-runs $(IR_REPORTS)/faults/u_lane_0 --out $(IR_REPORTS)/faults/out \
+		> $(IR_REPORTS)/faults/unread_drop.log 2>&1; then \
+		echo "ir_report.py passed a drop that reads n/a"; exit 1; \
+	else grep "^FAIL" $(IR_REPORTS)/faults/unread_drop.log; echo "ir_report.py failed a drop that reads n/a, as it must"; fi
 
 # CI AND SIGN-OFF
 ci:
