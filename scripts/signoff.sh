@@ -74,12 +74,16 @@ step main scan_top bash scripts/scan_shift_sim.sh --cluster-netlist "$top_netlis
 step main flat_timing make flat-timing
 step main flat_clock make flat-clock
 
+# HAND-OFF
+step main views make views
+step main ir_reports make ir-reports
+
 echo
 cat "$logs"/*.verdicts > "$logs/verdicts"
 passed=$(grep -c '^PASS' "$logs/verdicts")
 failed=$(grep -c '^FAIL' "$logs/verdicts")
 grep '^FAIL' "$logs/verdicts" | sed 's/^FAIL  /failed: /'
-expected=18
+expected=20
 if [ $((passed + failed)) -ne $expected ]; then
     echo "$((passed + failed)) of $expected steps reported"
     failed=$((failed + expected - passed - failed))
