@@ -1,7 +1,7 @@
 Arithmetic of a candidate
 =========================
 
-This note defines, bit for bit, what a lane computes for one candidate. The reference model (``model/``) implements it and the RTL must match it at every port. The forward and inverse transforms, the dequantization and the LFNST follow ITU-T H.266 (Versatile Video Coding), clause 8.7 (scaling, transformation and array construction process), at a bit depth of 10. The dependent quantizer's decisions and the rate model are the encoder's own and do not affect conformance.
+A lane evaluates one candidate in the steps below, bit for bit. The reference model (``model/``) implements them, and the RTL must match the model at every port. The forward and inverse transforms, the dequantization and the LFNST follow ITU-T H.266 (Versatile Video Coding), clause 8.7 (scaling, transformation and array construction process), at a bit depth of 10. The dependent quantizer's decisions and the rate model are the encoder's own and do not affect conformance.
 
 Notation
 --------
@@ -75,7 +75,7 @@ Coefficients are coded in the up-right diagonal scan of H.266, clause 6.5.3. For
     p :  8     9     10    11    12    13    14    15
         (1,2) (0,3) (3,1) (2,2) (1,3) (3,2) (2,3) (3,3)
 
-An 8x8 block is four 4x4 sub-blocks taken in the same order over a 2x2 grid: sub-block 0 at (0,0), 1 at (1,0), 2 at (0,1), 3 at (1,1). Scan position ``n = 16 sb + p`` is at row ``4 sbrow + prow`` and column ``4 sbcol + pcol``.
+An 8x8 block is four 4x4 sub-blocks taken in the same order over a 2x2 grid, with sub-block 0 at (0,0), 1 at (1,0), 2 at (0,1) and 3 at (1,1). Scan position ``n = 16 sb + p`` is at row ``4 sbrow + prow`` and column ``4 sbcol + pcol``.
 
 Forward LFNST (candidates 5 and 6)
 ----------------------------------
@@ -129,7 +129,7 @@ The rate depends on the position and on values carried by the path that reaches 
 
 * ``sigma = max(0, p - 1)``, the significance context set of the state.
 * ``d``, the diagonal class of the position: 0 where row + column = 0, 1 where it is 1 or 2, and 2 otherwise.
-* the template ``t1``, ``t2``: the magnitudes of the two levels that the path coded last (in coding order), each limited to 15. Their sum ``s`` gives the template class ``tc`` = 0 for ``s`` = 0, 1 for ``s`` <= 2, 2 for ``s`` <= 6, and 3 otherwise, and the Rice parameter ``r = {0, 0, 1, 2}[tc]``.
+* the template ``t1``, ``t2``, the magnitudes of the two levels that the path coded last (in coding order), each limited to 15. Their sum ``s`` gives the template class ``tc`` = 0 for ``s`` = 0, 1 for ``s`` <= 2, 2 for ``s`` <= 6, and 3 otherwise, and the Rice parameter ``r = {0, 0, 1, 2}[tc]``.
 * ``B``, the path's remaining budget of context-coded bins (112 for 8x8 and 28 for 4x4 at the start).
 
 H.266's context selection uses five spatial neighbours. We take the path's last two levels in coding order instead, which tracks the same local energy and keeps the loop's selection to a small multiplexer.
@@ -173,7 +173,7 @@ The trellis weights the rate with lambda rounded to three significant bits. With
     dsh(D) = D << (hs - le)   if hs >= le,   else D >> (le - hs)
     J = cost[p] + dsh(D(m)) + lm x R16
 
-``J`` is ``2^(hs-le)`` times the true cost ``D + lambda R`` in the coefficient domain, up to the rounding of lambda and of ``dsh``. It fits in 42 bits. A path's rate fits in 16 bits whatever the table holds: at most 28 coefficients of an 8x8 block can use four context-coded bins (at most 1,564 each), and the rest are bypass coded (at most 544 each) or cost at most 255, which bounds the rate at 63,376.
+``J`` is ``2^(hs-le)`` times the true cost ``D + lambda R`` in the coefficient domain, up to the rounding of lambda and of ``dsh``. It fits in 42 bits. A path's rate fits in 16 bits whatever the table holds. At most 28 coefficients of an 8x8 block can use four context-coded bins (at most 1,564 each), and the rest are bypass coded (at most 544 each) or cost at most 255, which bounds the rate at 63,376.
 
 The trellis
 ~~~~~~~~~~~
@@ -216,7 +216,7 @@ An option exists when its state is valid and its level exists. The target takes 
 
 and its option number is kept for the traceback. All targets update together from the values before the position. Each state keeps a single survivor, whose template and budget decide later rates, so the chosen path is the least-cost path among the survivors and not always the least-cost path overall.
 
-After position 0, the final state is the valid state of least cost, the lowest on a tie. The traceback walks from position 0 to ``N^2 - 1``: at each position the kept option of the current state gives the level and the state ``p`` in which it was coded, and ``p`` becomes the current state for the next position. The candidate's rate is ``rate`` of the final state.
+After position 0, the final state is the valid state of least cost, the lowest on a tie. The traceback walks from position 0 to ``N^2 - 1``. At each position the kept option of the current state gives the level and the state ``p`` in which it was coded, and ``p`` becomes the current state for the next position. The candidate's rate is ``rate`` of the final state.
 
 Eligibility
 ~~~~~~~~~~~

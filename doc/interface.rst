@@ -1,7 +1,7 @@
 Interface of the cluster and the lane
 =====================================
 
-The cluster ``rdo_cluster`` takes luma residual blocks on one stream and returns, for each block, the levels and the reconstructed residual of the winning transform candidate and a cost record. Software programs it through a request/acknowledge register port on its own clock. This note gives everything seen at the ports and registers. The arithmetic that decides the levels, the reconstruction and the cost is given in :doc:`algorithm`.
+The cluster ``rdo_cluster`` takes luma residual blocks on one stream and returns, for each block, the levels and the reconstructed residual of the winning transform candidate and a cost record. Software programs it through a request/acknowledge register port on its own clock. The arithmetic that decides the levels, the reconstruction and the cost is given in :doc:`algorithm`.
 
 Clocks and resets
 -----------------
@@ -20,7 +20,7 @@ Clocks and resets
    * - ``cfg_rst_n``
      - reset of the ``cfg_clk`` domain, active low. It may fall at any time.
 
-Each reset pin passes through a two-stage synchronizer of its own clock, so the logic enters and leaves reset at a clock edge. A reset must be held low for at least 16 cycles of its clock. The port gates described under `Resets`_ use the same synchronized reset as the logic behind them.
+Each reset pin passes through a two-stage synchronizer of its own clock, so the logic enters and leaves reset at a clock edge. A reset must be held low for at least 16 cycles of its clock. The ports are gated by the same synchronized reset as the logic behind them (see `Resets`_).
 
 Ports
 -----
@@ -72,11 +72,11 @@ Ports
      - in, out
      - 20, 20
      - clk or cfg_clk
-     - scan chains; ``scan_out`` is low in the RTL and driven once chains are stitched
+     - scan chains (``scan_out`` is low in the RTL and driven once the chains are stitched)
 
-In functional use ``scan_en`` and ``test_mode`` are held at 0.
+``scan_en`` and ``test_mode`` are held at 0 in functional use.
 
-Every stream uses the usual handshake: a beat transfers at a rising edge of ``clk`` where both valid and ready are high. A sender holds its beat and keeps valid high until the transfer. The cluster never makes its output valids depend on the matching ready.
+Every stream uses the usual handshake. A beat transfers at a rising edge of ``clk`` where both valid and ready are high, and a sender holds its beat with valid high until the transfer. The cluster's output valids do not depend on the matching ready.
 
 Residual input
 --------------
@@ -101,12 +101,12 @@ A block is 4 beats (4x4) or 16 beats (8x8). Each beat carries four samples in ra
 
 Bits ``[63:44]`` are the block's tag. They are read only on the block's first beat and ignored on the others. The first beat after reset is a block's first beat, and each block's length follows from its size bit, so blocks must be sent whole and back to back in the order of their beats.
 
-QP, lambda and the candidate mask are sampled when a block's first beat transfers. A register write that the ``clk`` side has performed before that edge applies to the block.
+QP, lambda and the candidate mask are sampled when a block's first beat transfers. A register write applies to the block if the ``clk`` side performs it at or before the edge at which that beat transfers.
 
 Outputs
 -------
 
-Blocks leave in the order in which their first beats arrived, on each of the three output streams. The streams are independent: each has its own buffer of one 8x8 block, and a block is read out of its lane only when every buffer has room for the whole block. A stalled stream therefore lets the other two run ahead by at most one block.
+Blocks leave in the order in which their first beats arrived, on each of the three output streams. Each stream has its own buffer of one 8x8 block. A block is read out of its lane only when every level and reconstruction beat and the cost record of the previous block have transferred. Within a block the streams run independently, and the order of beats between them is free. A stalled stream therefore lets the other two finish the block in hand, and none of the three starts the next block until the stalled one has finished it.
 
 Levels (``lvl_data``)
    4 beats (4x4) or 16 beats (8x8). Beat ``b`` holds the levels of scan positions ``4b`` to ``4b+3``, position ``n`` at bits ``[16(n%4)+15 : 16(n%4)]``, as 16-bit two's complement. Scan positions are those of :doc:`algorithm`.
@@ -176,9 +176,9 @@ The winner is the eligible candidate of least cost, compared at the full 33-bit 
 Register port
 -------------
 
-An access is a four-phase handshake on ``cfg_clk``. The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds them stable. The cluster raises ``cfg_ack`` once the access is done, with ``cfg_rdata`` valid for a read while ``cfg_ack`` is high. The master then lowers ``cfg_req`` and the cluster lowers ``cfg_ack``. A new request may be raised only after ``cfg_ack`` has fallen. Only one access is ever outstanding, so accesses are performed in the order issued.
+An access is a four-phase handshake on ``cfg_clk``. The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds them stable. The cluster raises ``cfg_ack`` once the access is done, with ``cfg_rdata`` valid for a read while ``cfg_ack`` is high. The master then lowers ``cfg_req`` and the cluster lowers ``cfg_ack``. A new request may be raised only after ``cfg_ack`` has fallen. Only one access is outstanding at a time, so accesses are performed in the order issued. A write takes effect on the ``clk`` side before it is acknowledged.
 
-All configuration state is held in the ``clk`` domain. A simple access takes a few ``clk`` cycles on that side. Two kinds of access wait there: the write that sets TABLE_LOAD, and a table write made while TABLE_LOAD is set, both until the cluster is drained (see `Table load window`_).
+All configuration state is held in the ``clk`` domain. A simple access takes a few ``clk`` cycles on that side. Two kinds of write wait there until the cluster is drained (see `Table load window`_). These are a write to CTRL with TABLE_LOAD = 1, even when TABLE_LOAD is already set, and a table write made while TABLE_LOAD is set. Reads do not wait.
 
 .. list-table:: Registers (word addresses)
    :header-rows: 1
@@ -234,22 +234,22 @@ All configuration state is held in the ``clk`` domain. A simple access takes a f
      - none
      - LFNST kernel memory, see below
 
-Unused bits read as 0 and writes to them are ignored. A read of a write-only or unused address returns 0, and a write to an unused or read-only address other than DROPPED is acknowledged and has no effect.
+Unused bits read as 0 and writes to them are ignored. A read of a write-only or unused address returns 0 at once. A write to an unused or read-only address other than DROPPED is acknowledged and has no effect.
 
 Kernel memory
    Address ``0x400 + 4a + p`` is part ``p`` (bits ``[32p+31:32p]``) of the 128-bit kernel word ``a`` (0 to 255). Each part write takes effect on its own, so the four parts may be written in any order. Kernel ``K = 2 x set + k`` (``k`` = 0 for candidate 5, 1 for candidate 6) occupies words ``32K`` to ``32K+31``. Row ``r`` (0 to 7) of kernel ``K`` is words ``32K + 4r + w``. Words ``w`` = 0 to 2 hold coefficients ``16w`` to ``16w+15`` of row ``r`` of the 48-input kernel of 8x8 blocks, coefficient ``j`` at bits ``[8(j%16)+7 : 8(j%16)]``. Word ``w`` = 3 holds the 16 coefficients of row ``r`` of the 16-input kernel of 4x4 blocks, coefficient ``j`` at bits ``[8j+7:8j]``. Coefficients are 8-bit two's complement.
 
 Rate table
-   128 bytes, each an unsigned rate in units of 1/16 bit. Their meaning is in :doc:`algorithm`. Bytes 112 to 127 are stored and unused.
+   128 bytes, each an unsigned rate in units of 1/16 bit. Their meaning is in :doc:`algorithm`. Bytes 112 to 127 are not used, and writes to them are accepted like any other table write.
 
 Table load window
 -----------------
 
 The rate table and the kernels change only inside the load window, so that every block is scored with one complete set of tables.
 
-1. Software writes CTRL with TABLE_LOAD = 1. From the next block boundary on, ``res_ready`` stays low. A block whose first beat has already arrived is received in full and processed.
+1. Software writes CTRL with TABLE_LOAD = 1. From the next block boundary on, ``res_ready`` stays low. A block whose first beat has transferred by the edge at which the write is performed is received in full and processed with the old tables.
 2. The write is acknowledged once the cluster is drained: intake is closed at a block boundary, the staging buffer and the job bus are empty, every lane is idle, and every block accepted before the write has been reported by all its lanes. Blocks that are scored and wait for their outputs may remain.
-3. Table writes are then performed. A table write made while TABLE_LOAD is set also waits until the cluster is drained, so it can never meet a block in a lane, even after a ``cfg_rst_n`` that cut short the acknowledge of step 2.
+3. Table writes are then performed. A table write made while TABLE_LOAD is set also waits until the cluster is drained, so it cannot meet a block in a lane, even after a ``cfg_rst_n`` that cut short the acknowledge of step 2.
 4. Software writes CTRL with TABLE_LOAD = 0. The write is acknowledged at once and intake reopens.
 
 A table write made while TABLE_LOAD is clear is dropped, acknowledged and counted in DROPPED. Writes to QP, LAMBDA and CAND_MASK are allowed at any time, inside the window too.
@@ -262,35 +262,67 @@ Resets
 
    ``res_ready`` and the three output valids are low from the clock edge at which the synchronized ``rst_n`` asserts until the logic has left reset. A transfer completed before that edge counts as transferred on both sides and is dropped with the rest. After the reset, the first beat accepted is a block's first beat.
 
-   The register port keeps running. An access issued while the ``clk`` side is in reset waits and is performed after the reset. An access that the ``clk`` side had started when ``rst_n`` asserted is performed again after the reset, so a read returns the reset value and a write takes effect after the reset.
+   The register port keeps running. An access that is issued during the reset, or that the ``clk`` side has not yet acknowledged when ``rst_n`` asserts, is performed after the reset. A read then returns the reset value and a write takes effect after the reset. An access that the ``clk`` side had already acknowledged completes with its result from before the reset if the ``cfg_clk`` side has seen the acknowledge, and is otherwise performed again after the reset. Software can't tell the two apart.
+
+   Note that a write of CTRL with TABLE_LOAD = 0 that is performed again in this way reopens intake on the reset configuration. To avoid this, assert ``rst_n`` only while no access is outstanding, or together with ``cfg_rst_n``.
 
 ``cfg_rst_n`` alone
-   ``cfg_ack`` is low from the clock edge at which the synchronized ``cfg_rst_n`` asserts. The reset is also synchronized into ``clk``, where it aborts an access that waits for the drain and clears the acknowledge. An aborted write to CTRL has already set TABLE_LOAD. An aborted table write is not performed. After the reset, the ``cfg_clk`` side ignores ``cfg_req`` until the ``clk`` side's acknowledge reads low, so the first access after the reset gets its own acknowledge and data. All ``clk`` domain state and traffic are unaffected.
+   ``cfg_ack`` is low from the clock edge at which the synchronized ``cfg_rst_n`` asserts. The reset is also synchronized into ``clk``, where it returns an access in progress to idle and clears the acknowledge. An aborted write to CTRL has already set TABLE_LOAD. A table write that waits for the drain is not performed, unless the ``clk`` side sees the cluster drained in the cycle before the reset takes effect there. The registers, the tables, the blocks in the cluster and the stream traffic are unaffected.
 
-   An access that was in flight when ``cfg_rst_n`` asserted may or may not have been performed. Software must not assume either.
+   An access that was in flight when ``cfg_rst_n`` asserted may or may not have been performed, and software must not assume either. Any register write can be repeated with the same result, except that a repeated table write made while TABLE_LOAD is clear counts twice in DROPPED.
+
+   After the reset, the ``cfg_clk`` side ignores ``cfg_req`` until it reads the ``clk`` side's acknowledge low. The first request can be taken at the fourth ``cfg_clk`` edge after the synchronized reset releases, or later while the ``clk`` side still shows an acknowledge. A request raised before then is held by the master and taken at that point, so the first access after the reset gets its own acknowledge and data.
+
+Both resets
+   With both resets asserted, no access survives. The ``cfg_clk`` side drops its request while the ``clk`` side's access sequence is held in reset by the synchronized ``cfg_rst_n``. The two resets may be released in either order, and an access issued before ``rst_n`` is released waits and is performed after it. At power-up both resets must be asserted, each for at least 16 cycles of its clock with that clock running, since every reset in the cluster is synchronous.
 
 Where requests meet
 -------------------
 
+Two requests can meet on one register, buffer or lane, and a request can meet a reset. The outcome of each such case at the cluster's ports is given below.
+
 .. list-table::
    :header-rows: 1
+   :widths: 35 65
 
    * - Case
      - Outcome
+   * - A register write followed by a read of the same address
+     - The read returns the value written, in the read format of the register. QP reads its bits ``[5:0]``, CAND_MASK reads bit 0 as 1 and DROPPED reads 0 after its write. The write has taken effect before its acknowledge, so it precedes every later access.
    * - QP, LAMBDA or CAND_MASK written while blocks flow
-     - The block whose first beat transfers after the write is performed on the ``clk`` side takes the new value. Earlier blocks keep the values sampled at their first beats.
+     - A block takes the new value if its first beat transfers at or after the edge at which the ``clk`` side performs the write. Blocks received before that keep the values sampled at their first beats, in the staging buffer and in the lanes. The register port is asynchronous to the stream, so a value meant for a given block is written before that block is sent or while intake is closed.
+   * - Several lanes with ``job_ready`` high
+     - The next candidate goes to the lowest-numbered of them.
+   * - Reports from several lanes in the same cycle
+     - They are taken one at a time in round-robin order, starting after the lane taken last, at most one every three cycles. A waiting report is held at the lane boundary. The winner does not depend on the order of the reports.
    * - Two candidates of a block with equal cost
      - The lower candidate number wins.
    * - An MTS or LFNST candidate with no nonzero level beyond scan position 0
      - Not eligible. It is evaluated and reported, and never wins.
-   * - One output stream stalled
-     - The other two continue for at most one block, then wait.
+   * - A later block scored before an earlier one
+     - It waits. Blocks leave in the order of their first beats.
+   * - The output streams stalled against each other
+     - Each stream can finish the block in hand. No stream starts the next block until the block in hand has left all three. The order of beats between the streams within a block is free.
    * - Mixed 4x4 and 8x8 blocks
      - Allowed in any order. Outputs keep the input order.
    * - TABLE_LOAD set while a block arrives
-     - The block is completed and processed with the old tables. See `Table load window`_.
+     - A block whose first beat has transferred by the edge at which the write is performed is completed and processed with the old tables. If that beat transfers at that same edge, ``res_ready`` is low for one cycle before the rest of the block is taken. See `Table load window`_.
+   * - A write of CTRL with TABLE_LOAD = 1 while TABLE_LOAD is set
+     - It waits for the drain again and is then acknowledged.
    * - A table write with TABLE_LOAD clear
-     - Dropped and counted.
+     - Acknowledged without waiting and not sent to the lanes. DROPPED counts it and stays at 0xFFFF once there.
+   * - A read of a table address
+     - Returns 0 at once, whatever TABLE_LOAD holds, and is not counted.
+   * - A read of STATUS while blocks flow
+     - STATUS gives the state at one ``clk`` edge during the access. Whether a block that arrives or leaves near that edge is seen is free.
+   * - A beat or an access in the first cycles after ``rst_n``
+     - ``res_ready`` stays low, because TABLE_LOAD is set. An access crosses the request synchronizer and is performed on the reset values. A table write is performed without delay, since the empty cluster counts as drained, and the lanes take it even if their units are still leaving reset.
+   * - An access in the first cycles after ``cfg_rst_n``
+     - Held off until the ``cfg_clk`` side reads the acknowledge low, then performed normally. See `Resets`_.
+   * - ``rst_n`` during a register access
+     - Performed again after the reset, or completed with its result from before the reset if its acknowledge had already reached the ``cfg_clk`` side. See `Resets`_.
+   * - ``cfg_rst_n`` during stream traffic or during an access
+     - The traffic and the ``clk`` domain registers are unaffected. The access is aborted, and may or may not have been performed. See `Resets`_.
    * - A request on both the register port and a stream
      - Independent. Only the rules above link them.
 
@@ -382,3 +414,20 @@ The job port works on whole jobs. ``job_ready`` is high while the lane has a fre
 Each fetch beat is one command. A fetch with ``fetch_keep`` = 1 streams the slot on ``out_*`` and then frees it: for an 8x8 job the 16 level words followed by the 16 reconstruction words, for a 4x4 job 4 and 4, in the formats of ``lvl_data`` and ``rec_data``. ``out_last`` marks the final word. A fetch with ``fetch_keep`` = 0 frees the slot with no output. The top fetches only slots that have been reported and not yet freed, and at most one fetch is in progress in a lane.
 
 Table writes reach the lanes on ``load_*`` only inside the load window, while every lane is idle, and at most once every four cycles. ``load_addr[10]`` selects the kernel memory (1) or the rate table (0). For the kernel memory ``load_addr[9:0]`` is ``cfg_addr[9:0]``, and for the rate table ``load_addr[4:0]`` is the word number.
+
+Requests meet inside a lane in the cases below. The result memory has one port, shared by the result writes and the readout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A result write and a readout read in the same cycle
+     - The write takes the port, and the read follows in the next cycle without a write. ``out_valid`` can therefore drop between the words of a slot.
+   * - A job header and a fetch that frees a slot in the same cycle
+     - The header takes the lowest slot that was free before that cycle. The freed slot can be taken from the next cycle on.
+   * - A table write in the first cycles after the lane's ``rst_n`` rises
+     - Taken. Its valid is cleared only while the pin is low, and the load path behind it has no reset.
+   * - A table write while the lane is not idle
+     - Not allowed, and the top sends none, because the tables would change under a candidate.

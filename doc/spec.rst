@@ -3,18 +3,18 @@ Garrya-RDO cluster specification
 
 The cluster evaluates the transform candidates of each 8x8 or 4x4 luma residual block of a VVC encoder and returns the winner's levels, its reconstructed residual and a cost record. Eight identical lanes do the arithmetic. A shared top stages blocks, hands candidates to free lanes, collects their costs and streams the winner out in block order. The cluster is built in ASAP7 at 800 MHz as two levels: the lane ``rdo_lane``, hardened once and placed eight times, and the top ``rdo_cluster``. An encoder chip carries four clusters, one per 1080p60 stream.
 
-The datapath follows the structure that Liu, Zhang and Shen give for H.264 in "A High-performance Hardware Implementation of the H.264 Transformation and Quantization Oriented to FPGA" (section 3.1, the pipeline from residual to reconstruction with buffers between its stages; section 3.2, the row-column integer transform through a transpose store; section 3.3, the multiply-add-shift quantizer indexed by QP mod 6). We carry it to H.266: its DCT-II, DST-VII and DCT-VIII kernels and the LFNST, flat scaling, and a dependent quantizer with a four-state trellis in place of the scalar one.
+The datapath follows the structure that Liu, Zhang and Shen give for H.264 in "A High-performance Hardware Implementation of the H.264 Transformation and Quantization Oriented to FPGA". We take from it the pipeline from residual to reconstruction with buffers between its stages (section 3.1), the row-column integer transform through a transpose store (section 3.2) and the multiply-add-shift quantizer indexed by QP mod 6 (section 3.3). We carry it to H.266, with the DCT-II, DST-VII and DCT-VIII kernels and the LFNST of that standard, flat scaling, and a dependent quantizer with a four-state trellis in place of the scalar one.
 
-The ports, registers and the behaviour seen at them are in :doc:`interface`. The arithmetic of a candidate is in :doc:`algorithm`. The floorplan, clocking and power are in :doc:`physical`.
+The ports, registers and the behaviour seen at them are in :doc:`interface`, and the arithmetic of a candidate is in :doc:`algorithm`. The floorplan, clocking and power are in :doc:`physical`, and what the chip needs to place the cluster is in :doc:`integration`.
 
 Throughput
 ----------
 
-A 1-D pass over an 8x8 block is 64 outputs of 8 products, 512 multiply-accumulates. A 1-D engine with ``MAC_COLUMNS`` columns does ``MAC_COLUMNS`` of them a cycle, so at the planned ``MAC_COLUMNS = 2`` each engine needs exactly 256 cycles per 8x8 candidate and must run candidates back to back with no idle cycle. The trellis takes 2 cycles per coefficient (128 for 8x8), and its traceback takes 64 more, so the quantizer fits in the same 256 cycles.
+A 1-D pass over an 8x8 block is 64 outputs of 8 products, 512 multiply-accumulates. A 1-D engine with ``MAC_COLUMNS`` columns does ``MAC_COLUMNS`` of them a cycle, so at the planned ``MAC_COLUMNS = 2`` each engine needs 256 cycles per 8x8 candidate and must run candidates back to back with no idle cycle. The trellis takes 2 cycles per coefficient (128 for 8x8), and its traceback takes 64 more, so the quantizer fits in the same 256 cycles.
 
 Eight lanes finishing one candidate each per 256 cycles give seven candidates, one block, every 224 cycles. A 1080p60 stream needs 1.94 M 8x8 blocks a second and the cluster gives 800 MHz / 224 = 3.57 M. A 4x4 candidate takes 32 cycles in each engine and 32 in the trellis, so 4x4 blocks are limited by dispatch (5 job beats per candidate, 35 cycles per block), not by the lanes.
 
-The top's testbench prints ``FIGURE cycles_per_block N`` in its workload run: the mean interval between cost records over the steady part of the run, with all seven candidates enabled and every output ready. The lane's testbench prints ``FIGURE cycles_per_candidate N`` in the same way. The specification's limits are 224 and 256.
+The top's testbench prints ``FIGURE cycles_per_block N`` in its workload run. The figure is the mean interval between cost records over the steady part of the run, with all seven candidates enabled and every output ready. The lane's testbench prints ``FIGURE cycles_per_candidate N`` in the same way. The specification's limits are 224 and 256.
 
 Lane
 ----
@@ -25,7 +25,7 @@ Lane
    * - Module
      - Function
    * - ``rdo_lane``
-     - the partition: instantiates the units and the seven memories, registers every port
+     - the partition, with the units, the seven memories and a register on every port
    * - ``rdo_lane_ctrl``
      - job intake into the residual ring, result slot allocation, table load, cost report, fetch and readout, ``idle``
    * - ``rdo_fwd_transform``
@@ -45,15 +45,15 @@ Lane
    * - ``rdo_tile_ram``, ``rdo_result_ram``, ``rdo_kernel_ram``
      - wrappers of the memories
 
-A lane takes one candidate at a time from the top: a header beat and 16 residual beats (4 for 4x4). The candidate then passes through the units in order, each working on a different candidate, so up to six candidates are in a lane at once. Every unit hands its candidate on with a descriptor of 43 bits, ``{slot[2:0], header[39:0]}``, where the header is the job header of :doc:`interface`.
+A lane takes one candidate at a time from the top, as a header beat and 16 residual beats (4 for 4x4). The candidate then passes through the units in order, each working on a different candidate, so up to six candidates are in a lane at once. Every unit hands its candidate on with a descriptor of 43 bits, ``{slot[2:0], header[39:0]}``, where the header is the job header of :doc:`interface`.
 
-The residual rings are credited in words, not candidates. A 4x4 tile takes 4 words and an 8x8 tile 16. ``rdo_lane_ctrl`` writes a tile into ``u_fwd_tile_0`` only when the ring has room for it. Once the column engine has finished a candidate, ``rdo_fwd_transform`` copies its tile from ``u_fwd_tile_0`` into ``u_inv_tile_1`` through the read port's idle cycles (the row engine uses 16 of every 256) and returns the words of ``u_fwd_tile_0``. It starts a copy only when ``u_inv_tile_1`` has room for it, and ``rdo_cost`` returns those words once it has read them. A ring therefore can never be overwritten, however 4x4 and 8x8 candidates are mixed.
+The residual rings are credited in words, not candidates. A 4x4 tile takes 4 words and an 8x8 tile 16. ``rdo_lane_ctrl`` writes a tile into ``u_fwd_tile_0`` only when the ring has room for it. Once the column engine has finished a candidate, ``rdo_fwd_transform`` copies its tile from ``u_fwd_tile_0`` into ``u_inv_tile_1`` through the read port's idle cycles (the row engine uses 16 of every 256) and returns the words of ``u_fwd_tile_0``. It starts a copy only when ``u_inv_tile_1`` has room for it, and ``rdo_cost`` returns those words once it has read them. A ring therefore cannot be overwritten, however 4x4 and 8x8 candidates are mixed.
 
 The copy is made late on purpose. A tile is needed from its arrival until its SSE is done, about 1,000 cycles for an 8x8 candidate at ``MAC_COLUMNS = 2`` (forward transform 530, quantizer 200, inverse passes and cost about 270). That is four candidates at one per 256 cycles, all of one regfile, and with separate inverse column and row engines it was about 1,300. Copying after the column pass splits the time between the two regfiles, about 550 cycles in ``u_fwd_tile_0`` and the rest in ``u_inv_tile_1``, so neither ring limits the rate.
 
 The forward column engine starts on a coefficient column as soon as the row engine has produced it, so the first coefficient leaves about 270 cycles after the row engine starts and the last about 525. The trellis waits for the whole block, because the reverse scan starts at the last coefficient, so ``rdo_quant`` holds two coefficient buffers and fills one while it quantizes the other.
 
-The inverse path keeps its two engines busy on both passes: each takes half of the columns and then half of the rows, and a row starts as soon as its last column output is written. The inverse LFNST produces eight outputs a cycle. Together with a cost unit that takes two samples a cycle, this brings the time from a candidate's entry to its SSE down to about 1,000 cycles at ``MAC_COLUMNS = 2``.
+The inverse path keeps both of its engines busy on both passes. Each takes half of the columns and then half of the rows, and a row starts as soon as its last column output is written. The inverse LFNST produces eight outputs a cycle. Together with a cost unit that takes two samples a cycle, this brings the time from a candidate's entry to its SSE down to about 1,000 cycles at ``MAC_COLUMNS = 2``.
 
 The quantizer is the hardest unit. Its loop is two register stages. The first selects, for each of the twelve options, the precomputed distortion and rates with the carried template class and budget of the option's state and adds them to that state's cost. The second compares the three options of each target state and updates the carried values. No multicycle exception is needed. A precompute pipeline ahead of the loop gives, per coefficient, the candidate levels of both quantizers, their shifted distortions and ``lm x R16`` for every template class and for bypass coding. The rate table is 1 Kbit of loaded flops.
 
@@ -104,7 +104,7 @@ Memories
      - table load
      - ``rdo_inv_path``
 
-A tile is 64 values of 16 bits, 16 words of 64 bits, word ``w`` holding values ``4w`` to ``4w+3`` in raster order. The standard keeps only 8 LFNST coefficients for 4x4 and 8x8 blocks, so a kernel needs its first 8 rows. Four sets of two kernels then take 8 x (8 x 48 + 8 x 16) coefficients of 8 bits, 32,768 bits, exactly one 256x128 macro. Each direction gets its own copy and each regfile has one writer. The read port of ``u_fwd_tile_0`` serves the row engine and the late copy, both inside ``rdo_fwd_transform``, and ``u_result`` is shared between its writer and the readout. Its single port serves at most 64 accesses per candidate. Slot ``s`` occupies words ``32s`` to ``32s+31``: level words 0 to 15 (0 to 3 for 4x4) and reconstruction words 16 to 31 (16 to 19).
+A tile is 64 values of 16 bits, 16 words of 64 bits, word ``w`` holding values ``4w`` to ``4w+3`` in raster order. The standard keeps only 8 LFNST coefficients for 4x4 and 8x8 blocks, so a kernel needs its first 8 rows. Four sets of two kernels then take 8 x (8 x 48 + 8 x 16) coefficients of 8 bits, 32,768 bits, which is one 256x128 macro. Each direction gets its own copy and each regfile has one writer. The read port of ``u_fwd_tile_0`` serves the row engine and the late copy, both inside ``rdo_fwd_transform``, and ``u_result`` is shared between its writer and the readout. Its single port serves at most 64 accesses per candidate. Slot ``s`` occupies words ``32s`` to ``32s+31``, with the levels in its words 0 to 15 (0 to 3 for 4x4) and the reconstruction in words 16 to 31 (16 to 19).
 
 Both clocks of a regfile take ``clk``. The platform's regfile model has the wrong ports and its RAM models OR a write into the old word, so the project has its own behavioural models in ``models/``. Every memory reads one cycle after its read enable.
 
@@ -119,13 +119,13 @@ Top
    * - ``rdo_cluster``
      - the top: eight lanes, the spine logic, reset synchronizers, boundary registers
    * - ``rdo_intake``
-     - residual stream into a two-block staging buffer; samples QP, lambda and the candidate mask at each block's first beat; closes at a block boundary while TABLE_LOAD is set
+     - residual stream into a two-block staging buffer, sampling of QP, lambda and the candidate mask at each block's first beat, closing at a block boundary while TABLE_LOAD is set
    * - ``rdo_dispatch``
      - sends each enabled candidate of the oldest staged block, in candidate order, to the lowest-numbered lane with ``job_ready`` high, on the broadcast job bus
    * - ``rdo_scoreboard``
-     - up to eight blocks in flight; collects reports, picks the winner (least cost among eligible candidates, lower candidate on a tie); blocks leave in arrival order
+     - up to eight blocks in flight, collection of reports, choice of the winner (least cost among eligible candidates, lower candidate on a tie), blocks leaving in arrival order
    * - ``rdo_collect``
-     - fetches the winner's slot and frees the others; pipelined chain of lane result buses along the spine; the three output buffers
+     - fetch of the winner's slot and freeing of the others, the pipelined chain of lane result buses along the spine, the three output buffers
    * - ``rdo_regs``
      - register port handshake in ``cfg_clk``, crossing into ``clk``, register file, drain condition and table broadcast in ``clk``
    * - ``rdo_sync``, ``rdo_reset_sync``, ``rdo_clock_gate``
@@ -135,15 +135,15 @@ Job bus and lane boundary
    ``job_data`` is one bus broadcast from a register to all lanes, with a ``job_valid`` for each lane. Every lane port is driven and captured by a top register, and each column's boundary registers are clocked from that column's clock tap. The lane's ``rst_n`` comes from a top register too. Reports from the eight lanes are taken by a round-robin arbiter.
 
 Register port crossing
-   All configuration lives in the ``clk`` domain. The ``cfg_clk`` side holds only the four-phase handshake: it captures ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` when ``cfg_req`` rises and raises a request level. The ``clk`` side synchronizes that level in ``rdo_sync``, performs the access from the captured fields, which are stable by then, and raises an acknowledge level with the read data held in a register. The ``cfg_clk`` side synchronizes the acknowledge, samples the read data into ``cfg_rdata`` and raises ``cfg_ack``. Both captured buses are qualified by the synchronized level.
+   All configuration lives in the ``clk`` domain. The ``cfg_clk`` side holds only the four-phase handshake. It captures ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` when ``cfg_req`` rises and raises a request level. The ``clk`` side synchronizes that level in ``rdo_sync``, performs the access from the captured fields, which are stable by then, and raises an acknowledge level with the read data held in a register. The ``cfg_clk`` side synchronizes the acknowledge, samples the read data into ``cfg_rdata`` and raises ``cfg_ack``. Both captured buses are qualified by the synchronized level.
 
 Resets
-   Each reset pin goes through ``rdo_reset_sync``, two plain flops of its own clock, so the reset asserts and releases at a clock edge. ``test_mode`` selects the pin itself in place of the synchronizer output, which keeps the reset controllable during scan. The synchronized reset drives the synchronous resets of its domain and gates ``res_ready``, the three output valids (``clk``) and ``cfg_ack`` (``cfg_clk``), so each port stops at the edge at which the logic behind it enters reset. ``cfg_rst_n`` is also synchronized into ``clk`` to abort a waiting access. Every clock gate's enable is ORed with its domain's reset, so gated registers see clock edges during reset.
+   Each reset pin goes through ``rdo_reset_sync``, two plain flops of its own clock, so the reset asserts and releases at a clock edge. ``test_mode`` selects the pin itself in place of the synchronizer output, which keeps the reset controllable during scan. The synchronized reset drives the synchronous resets of its domain and gates ``res_ready``, the three output valids (``clk``) and ``cfg_ack`` (``cfg_clk``), so each port stops at the edge at which the logic behind it enters reset. ``cfg_rst_n`` is also synchronized into ``clk`` to abort an access in progress there. Every clock gate's enable is ORed with its domain's reset, so gated registers see clock edges during reset.
 
 Scan
-   Full scan with synchronous resets, since ASAP7's scan flops have no asynchronous reset. Only the reset synchronizers are outside the chains. Each lane has four chains. The top joins each lane's chains with those of its column partner and keeps its own ``clk`` flops and its ``cfg_clk`` flops in chains of their own: ``scan_in[4c+k]`` enters chain ``k`` of ``u_lane_c`` and leaves from chain ``k`` of ``u_lane_{c+4}`` on ``scan_out[4c+k]`` (``c`` = 0 to 3), ``scan_in[16]`` to ``scan_in[18]`` are the top's ``clk`` chains and ``scan_in[19]`` its ``cfg_clk`` chain. Clock gates take ``scan_en`` as their test enable.
+   The design has full scan with synchronous resets, since ASAP7's scan flops have no asynchronous reset. Only the reset synchronizers are outside the chains. Each lane has four chains. The top joins each lane's chains with those of its column partner, so ``scan_in[4c+k]`` enters chain ``k`` of ``u_lane_c`` and leaves from chain ``k`` of ``u_lane_{c+4}`` on ``scan_out[4c+k]`` (``c`` = 0 to 3). The top keeps its own ``clk`` flops in the chains of ``scan_in[16]`` to ``scan_in[18]`` and its ``cfg_clk`` flops in the chain of ``scan_in[19]``. Clock gates take ``scan_en`` as their test enable.
 
 Size
 ----
 
-The plan estimates 27,000 cells per lane and 12,000 for the top, about 228,000 placed cells with the 56 macros. The lane's size moves most with ``MAC_COLUMNS``. The architects accept 2 to 4 after trial synthesis, and at 4 a candidate takes 128 cycles in each engine. The counts at each value tried are in ``runs/``.
+The plan estimates 27,000 cells per lane and 12,000 for the top, about 228,000 placed cells with the 56 macros. The lane's size moves most with ``MAC_COLUMNS``. Values of 2 to 4 are allowed after trial synthesis, and at 4 a candidate takes 128 cycles in each engine. The counts at each value tried are in ``runs/``.

@@ -1,0 +1,302 @@
+Integration of the cluster
+==========================
+
+The cluster ``rdo_cluster`` is a hard block of 623.808 x 507.600 um in ASAP7. It holds eight lanes of 146.448 x 231.120 um in two rows of four, the spine between the rows and 56 SRAMs inside the lanes. It runs on ``clk`` at 800 MHz and ``cfg_clk`` at 200 MHz, takes its supply from bumps over its whole area through its own M8 and M9 mesh, and has its signal pins on the west, east and north edges. The encoder chip places four clusters, one per 1080p60 stream, and each cluster has its own clocks, resets, streams and register port.
+
+Figures below come from the build of commit ``5008684``, which both levels' last sign-off runs read, unless another run is named. Every run is recorded in ``runs/``, and ``runs/second_pass.rst`` holds the latest one of each level.
+
+Outline and pins
+----------------
+
+The outline was fixed at RTL freeze as a die-area goal of both levels (``signoff/rdo_cluster.limits.toml`` and ``signoff/rdo_lane.limits.toml``). The lanes stand at the placements given in :doc:`physical`, section Rows and columns. The lower row's port edges face up and the upper row's face down, towards the spine, which spans y = 237.600 to 270.000 um.
+
+The pins are placed by ``flow/cluster/pins.tcl`` from the groups in ``flow/cluster/config.mk``. The south edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 8 10 26
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span (um)
+   * - west
+     - ``res_valid``, ``res_ready``, ``res_data``
+     - 66
+     - M4
+     - y = 239.760 to 267.840
+   * - east
+     - ``lvl_*``, ``rec_*``, ``cost_*``
+     - 166
+     - M4
+     - y = 239.760 to 267.840
+   * - north, centre
+     - ``clk``, ``rst_n``
+     - 2
+     - M5 or M7
+     - the tracks nearest x = 311.904
+   * - north, west of centre
+     - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
+     - 81
+     - M5 and M7
+     - x = 308.232 to the centre pair
+   * - north, east of centre
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 42
+     - M5 and M7
+     - the centre pair to x = 315.576
+
+The west and east pins are spread over the spine less its two port bands of 2.16 um. The 125 north pins share the central channel between columns 1 and 2, less the lanes' halos of 1.08 um, and keep 0.2 um from the M7 supply pair on the die's centre line. The chip brings these wires in from the north to a span of about 7.3 um, so its own channel north of the cluster must be planned for them.
+
+Inside the cluster, signals route on M2 to M7 and the lanes on M2 to M6. M8 and M9 hold the cluster's supply mesh across the whole die and carry no signal. The chip's signals reach the pins around the cluster's edges rather than over it.
+
+Supply
+------
+
+Bumps and the M9 grid
+~~~~~~~~~~~~~~~~~~~~~
+
+The cluster is fed from a bump array over its whole area. ``scripts/bump_map.py`` derives the array from the die's size, and ``flow/cluster/pdn.tcl`` places the M9 straps from the bump columns.
+
+* Bumps stand on a 50 um pitch with 16 um pads, in 13 columns and 10 rows centred on the die. The first bump is at (11.904, 28.800) um and the last at (611.904, 478.800) um.
+* VDD and VSS alternate in both directions, with VDD at the south-west corner. Each net has 65 bumps.
+* M9 straps are vertical, 1.44 um wide, in VDD/VSS pairs every 5 um (1.06 um apart). They are the cluster's supply pins.
+* The straps stand a quarter and three quarters of the M9 pitch either side of each bump column. Under every pad at x = ``b`` the VDD straps are centred at ``b`` - 6.25, ``b`` - 1.25 and ``b`` + 3.75 um, and the VSS straps at ``b`` - 3.75, ``b`` + 1.25 and ``b`` + 6.25 um. Every pad therefore covers three straps of each net.
+* M8 straps are horizontal, 2.0 um wide, in pairs every 10 um, symmetric about the spine's centre line (y = 253.800 um). They land on the lanes' M7 supply pins, which are the feed points of each lane's own drop analysis.
+
+The drop runs model each pad as three points 5.333 um apart along each strap of its own net under it. ``signoff/bump_sources.toml`` lists them, 585 points on each net, all on M9 (``make update-bump-sources`` writes the file and ``make check-bump-sources`` compares it with the floorplan).
+
+The chip's bumps must land on this array. A cluster is placed so that its bump positions fall on the chip's bumps and the net of each matches. If the chip continues one 50 um checkerboard across all four clusters, the cluster's south-west bump sits on a VDD bump of the chip. Clusters side by side then stand a multiple of 100 um apart, at least 700 um from origin to origin (14 bump columns), and clusters one above the other at least 600 um (12 bump rows). A chip bump array of another pitch or phase needs a new bump map, grid and lane feed points, which means a rebuild of the top and new drop runs of the lane at its eight placements.
+
+A mirrored cluster is the mirror image of the analysed one and drops the same, as long as every bump keeps its net. Placed MY, the cluster keeps the net of every bump position (13 columns) and swaps its west and east pins. Placed MX or R180, it swaps VDD and VSS at every position (10 rows), so the chip's checkerboard must be shifted by one bump row under it.
+
+Drop budget
+~~~~~~~~~~~
+
+The specification limits the static drop to 3% per rail at 1.25 times the workload's power. The limits files share it out between the two levels, since their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - At the workload's power
+     - At 1.25 times it
+   * - top (``rdo_cluster.limits.toml``)
+     - bump pads to the lanes' M7 pins and the spine's cells
+     - 1.9%
+     - 2.375%
+   * - lane (``rdo_lane.limits.toml``)
+     - its M7 pins to its cells
+     - 0.5%
+     - 0.625%
+
+The two shares add up to the whole 3%, so none of it is left to the chip. The drop runs take the bump pads as ideal sources at the supply, so any drop in the package or the bumps comes on top of the 3% and must be budgeted by the chip.
+
+.. list-table:: Measured drop
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - VDD
+     - VSS
+     - At 1.25 times the power
+   * - top, grid of ``8e71b77``
+     - power and drop checks alone
+     - 1.651%
+     - 1.730%
+     - 2.163%
+   * - top, grid of ``5008684``
+     - whole sign-off run
+     - 2.099%
+     - 2.384%
+     - 2.98%
+   * - lane, upper row and lower row
+     - power and drop at each of the eight placements
+     - 0.3168% and 0.3211%
+     - 0.4716% and 0.4721%
+     - 0.590% (worst rail)
+
+All rows come from ``runs/second_pass.rst``. The present grid is that of ``8e71b77``, which has had no whole sign-off run of the top.
+
+Power
+~~~~~
+
+On the workload run at SS (0.63 V), the top's whole sign-off run read 457.7 mW for the cluster, each lane taking the 56.11 mW of its own run (``runs/second_pass.rst``). Four clusters thus draw about 1.83 W on this workload. The SRAMs' power in these runs is that of the specification's ``macro_mw`` in ``signoff/rdo_lane.limits.toml`` added to their Liberty figures.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Shift period
+     - Pins
+   * - ``clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - the streams, ``scan_in[18:0]``, ``scan_out[18:0]``, ``rst_n``
+   * - ``cfg_clk``
+     - 5.0 ns (200 MHz)
+     - 10 ns
+     - the register port, ``scan_in[19]``, ``scan_out[19]``, ``cfg_rst_n``
+
+Both clocks come from the chip, and the cluster has no clock of its own, no divider and no generated clock. ``clk`` and ``cfg_clk`` are asynchronous to each other. They meet only in the register port's handshake and in the synchronizer that brings ``cfg_rst_n`` into ``clk``, all inside the cluster. Each of the four clusters takes its own ``clk`` and ``cfg_clk`` pins, and nothing requires the clusters' clocks to be related.
+
+The constraints give both clocks 30 ps of setup and 10 ps of hold uncertainty, and 5% early and late derates on cells and nets (10% on the SRAMs, whose views are typical only).
+
+The cluster's tree starts at the ``clk`` pin at the north centre. It reaches the lanes' clock pins at 209.3 to 210.2 ps and the top's registers at 431.4 to 446.7 ps at SS with the parasitics estimated after the tree, against 434.4 ps at the lanes' registers (:doc:`physical`, section Clock). On the routed cluster the latest of its 142,391 clock pins is reached at 493.0 ps at SS with derates, and the skew is 85.2 ps (``runs/second_pass.rst``, flat checks). The specification caps this insertion at 600 ps (``README.rst``, Targets and results). The registers at the ``clk`` ports lie within 13.7 ps of their mean arrival at SS (``runs/second_pass.rst``, top's whole run).
+
+The port budgets are counted from the mean clock arrival at the cluster's registers, not from the ``clk`` pin. The chip's registers on the streams must therefore be clocked later than the cluster's ``clk`` pin by about the insertion of the cluster's registers (431.4 to 446.7 ps at SS) to see the budgets below.
+
+Resets and configuration
+------------------------
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain. Both are active low and may be asserted at any time. Each pin passes through a synchronizer of two flops of its own clock, so the chip can drive it asynchronously. ``cfg_rst_n`` also has a synchronizer in ``clk`` that aborts an access in progress on that side. Every reset behind the synchronizers is synchronous.
+
+* At power-up, both resets are asserted with both clocks running, each for at least 16 cycles of its own clock.
+* They may be released in either order. An access issued while the ``clk`` side is still in reset waits and is performed after it.
+* ``cfg_rst_n`` alone leaves the ``clk`` domain's registers, tables and traffic as they are.
+* ``rst_n`` alone drops every block and returns the registers to their reset values. An access in flight may then be performed again after the reset. To avoid this, the chip should assert ``rst_n`` only with no access outstanding, or together with ``cfg_rst_n``.
+
+The outcome of each reset in mid-traffic is given in :doc:`interface`, sections Resets and Where requests meet.
+
+After ``rst_n``, alone or with ``cfg_rst_n``, TABLE_LOAD is set and intake stays closed until software has configured the cluster:
+
+1. Write the rate table, 32 words at 0x200 to 0x21F (words 28 to 31 are not used).
+2. Write the kernel memory, 1,024 parts at 0x400 to 0x7FF.
+3. Write QP, LAMBDA and CAND_MASK.
+4. Write CTRL with TABLE_LOAD = 0. Intake opens.
+
+Steps 1 to 3 may come in any order. The table writes are acknowledged without delay, because the cluster is empty. A read of DROPPED before step 4 should return 0, and ID reads 0x5244_4F01.
+
+After ``cfg_rst_n`` alone, the configuration is still in place. Software reads CTRL. If TABLE_LOAD reads 1, a load window was open or the write that opens it was cut short, and software repeats the table writes that may not have been performed and then clears TABLE_LOAD. An access that was in flight during the reset may or may not have been performed, and any write can be repeated with the same result.
+
+The tables are reloaded in operation by writing CTRL with TABLE_LOAD = 1, which is acknowledged once the cluster is drained, then the tables, then CTRL with TABLE_LOAD = 0 (:doc:`interface`, section Table load window).
+
+Scan and test mode
+------------------
+
+Only the six flops of the three reset synchronizers are outside the scan chains. There are 20 chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Path
+     - Flops
+   * - ``scan_in[4c+k]`` to ``scan_out[4c+k]`` (``c``, ``k`` = 0 to 3)
+     - ``clk``
+     - chain ``k`` of ``u_lane_c``, then chain ``k`` of ``u_lane_{c+4}``
+     - twice the lane's chain, which has 4,241, 4,241, 4,241 and 4,242 flops
+   * - ``scan_in[16]`` to ``scan_in[18]``
+     - ``clk``
+     - the top's ``clk`` flops, in three stripes across the spine
+     - 2,193 each
+   * - ``scan_in[19]``
+     - ``cfg_clk``
+     - the top's ``cfg_clk`` flops
+     - 82
+
+The lane's chain lengths come from :doc:`checks`, section Results, on the build of ``5008684``. The top's come from ``runs/top_scan.rst``, on the build of ``82867ae``. The shift simulation traced and shifted all 20 chains of the routed top with the routed lane on the build of ``5008684``, with no wrong bit in 8,740 shifts.
+
+To shift, ``scan_en`` and ``test_mode`` are held at 1, both resets are held high and both clocks run at 10 ns. ``test_mode`` bypasses the reset synchronizers, so the reset pins reach the flops directly. It is set before a test and held through it. Each scan flop inverts (its output is ``QN``), so a chain's polarity follows its number of flops. The test program takes each chain's length and polarity from the trace of ``scripts/scan_chains.py``.
+
+The lanes' clock gates take ``scan_en`` as their test enable. The top has no clock gates.
+
+The constraints time two modes, ``func`` and ``shift``. Capture with ``test_mode`` high is not timed as a mode of its own.
+
+Constraints and views
+---------------------
+
+The chip times the cluster with ``constraints/rdo_cluster.sdc``. It holds both modes, chosen by ``SIGNOFF_MODE`` (``func`` or ``shift``). Without it, the file gives the flow's mode, ``func`` timing with ``scan_en`` and ``test_mode`` left free. The port delays are set against the mean clock arrival at the cluster's registers, which the file takes from the sign-off command's procedures that it sources on its first line. A chip flow must source the same procedures or give its own reference for these delays. The lane's ``constraints/rdo_lane.sdc`` is written the same way, and the lane's timing views are written from it without its port drivers.
+
+Timing is judged at three corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Checks
+   * - SS (slow, 0.63 V, 100 C)
+     - setup and hold in both modes, power and drop. Setup is tightest here.
+   * - TT (typical)
+     - setup and hold in both modes, clock slew
+   * - FF (fast)
+     - setup and hold in both modes. Hold is tightest here.
+
+The top's layout reads the lane's slow and fast views. Sign-off timed both modes at all three corners. The top's whole run read setup +191.7 ps and hold +7.4 ps with the lanes by their views, and the flat cluster read setup +43.22 ps at SS and hold +3.33 ps at FF in ``func`` (``runs/second_pass.rst``).
+
+The hand-off views are built by ``make views`` into the build folder. They are, for the cluster and for the lane:
+
+* GDS, the lanes merged into the cluster's
+* LEF abstract
+* Liberty at SS, TT and FF
+* netlist
+* SPEF for the timing corners
+* SDC for each mode, ``func`` and ``shift``
+* the routed database
+
+Until that target is in place, ``make lane-views`` writes the lane's LEF and Liberty at the three corners, and ``make lane`` and ``make top`` write each level's GDS.
+
+The SRAMs are the kit's ``fakeregfile_64x64``, ``fakeram_256x64`` and ``fakeram_256x128``, which have no layout. Their cells are empty in the GDS, and the chip must merge real SRAM layouts with the same pins and supply bars. Their Liberty is typical only, which the 10% derate covers.
+
+Port timing budgets
+-------------------
+
+The budgets give the part of the period outside the cluster, counted from the mean clock arrival at its registers. The minimum delay outside is 0 at every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 22 22
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``res_valid``, ``res_data``, ``lvl_ready``, ``rec_ready``, ``cost_ready``, ``scan_en``, ``scan_in[18:0]``
+     - ``clk``
+     - 0.5 ns in (40%)
+     - 4.0 ns in (40%)
+   * - ``res_ready``, ``lvl_valid``, ``lvl_data``, ``rec_valid``, ``rec_data``, ``cost_valid``, ``cost_data``, ``scan_out[18:0]``
+     - ``clk``
+     - 0.5 ns out (40%)
+     - 4.0 ns out (40%)
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``scan_in[19]``
+     - ``cfg_clk``
+     - 2.25 ns in (45%)
+     - 4.5 ns in (45%)
+   * - ``cfg_ack``, ``cfg_rdata``, ``scan_out[19]``
+     - ``cfg_clk``
+     - 2.25 ns out (45%)
+     - 4.5 ns out (45%)
+   * - ``rst_n``
+     - ``clk``
+     - at most 1.25 ns to the first synchronizer stage, no hold
+     - at most 10 ns
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - at most 5.0 ns to the first synchronizer stage, no hold
+     - at most 10 ns
+   * - ``test_mode``
+     - none
+     - static, held at 0
+     - static, held at 1
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF. The stream figures are those of ``timing.port`` in ``signoff/rdo_cluster.limits.toml`` (0.5 ns in and out for the streams, 2.25 ns for the register port).
+
+Open items
+----------
+
+The cluster is not signed off. The items below are open, from ``signoff/pending`` and ``README.rst``.
+
+* The top's DRC fails on M4.W.3 with 40,877 markers, every one over one of the 56 SRAMs inside the lanes. The top's deck reads the lanes' GDS without the SRAMs' LEF pins, so the vias onto the SRAMs' M4 supply bars stand alone. ``make check-drc-macros`` confirms that every marker lies over an SRAM, and the lane's own DRC has none. Real SRAM layouts carry the bars under these vias.
+* The top's drop failed its whole run on the grid of ``5008684`` (2.384% against 1.9%, and 2.98% against 2.375% at 1.25 times the power). The present grid of ``8e71b77`` reads 1.730% in a run of the power and drop checks alone, and has had no whole run.
+* ``make signoff`` has not been run from a clean checkout as one command. Its steps were run one by one (``runs/second_pass.rst``).
+* The ``views`` target of the Makefile is not yet in place.
+
+The sign-off configuration differs from the SDC on the scan and register ports. ``signoff/rdo_cluster.toml`` asks 40% for the scan ports in ``func`` and for every port in ``shift``, while the SDC gives ``scan_in[19]``, ``scan_out[19]`` and the register port 45% of the ``cfg_clk`` period in both modes. The table above gives the SDC's figures, which are what the timer reads.
