@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the cluster's bump map and prints the supply feed points under its pads."""
 import argparse
 import csv
 import re
@@ -63,7 +62,7 @@ def feed_points(bumps, pad, straps, least):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="die size in um")
     parser.add_argument("--def", dest="def_file", help="layout with the supply grid; gives the die and the M9 straps")
     parser.add_argument("--pitch", type=float, default=50.0)

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Checks that every DRC marker of the given rules lies over an SRAM inside a placed lane."""
-
 import argparse
 import re
 import sys
@@ -78,7 +76,7 @@ def sram_boxes(top_def, lane_def, lane_master, sizes):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--violations", required=True, help="RULE x1 y1 x2 y2 per line, um")
     parser.add_argument("--rule", action="append", required=True)
     parser.add_argument("--top-def", required=True)

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Holds a placed or routed lane, and the flow's settings, to the lane's floorplan and scan targets."""
-
 import argparse
 import os
 import re
@@ -322,7 +320,7 @@ def move_macro(def_path, out_path, pattern, dx, dy):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="the lane's DEF")
     parser.add_argument("--config", default="flow/lane/config.mk", help="the flow's settings")
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")

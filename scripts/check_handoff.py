@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Checks a block's hand-off views in the folder named after the block."""
-
 import argparse
 import os
 import subprocess
@@ -114,7 +112,7 @@ def check_gds(path, block_paths):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument('folder')
     parser.add_argument('--pin-edges', nargs='+', choices=EDGES, default=[],
                         help='edges that every signal pin of the abstract must touch one of')

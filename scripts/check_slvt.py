@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Counts the SLVT share of the standard cells in a Verilog netlist or a DEF, against the specification's limit."""
-
 import argparse
 import collections
 import gzip
@@ -141,7 +139,7 @@ def classify(masters):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("netlist", nargs="+", help="a DEF (.def, .def.gz), or Verilog netlists (.v, .v.gz) read as one design")
     parser.add_argument("--top", help="the top module of a Verilog netlist with several")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="largest SLVT share in percent")

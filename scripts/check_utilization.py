@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Measures the routed lane's utilization: standard cells and macros over the core, without fill, decap and taps."""
-
 import argparse
 import glob
 import gzip
@@ -128,7 +126,7 @@ def read_sites(paths):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("def_path", metavar="DEF", help="the routed lane (6_final.def)")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef"))
     parser.add_argument("--lef", action="append", default=[], help="a further LEF, read after the kit's")

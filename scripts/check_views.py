@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Checks that a block's timing views are ordered slow, typical, fast."""
-
 import argparse
 import re
 import statistics
@@ -27,7 +25,7 @@ def read_view(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument('slow')
     parser.add_argument('typical')
     parser.add_argument('fast')

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs the CI steps in two streams side by side and closes with a count of passed and failed steps.
 set -u
 cd "$(dirname "$0")/.."
 out=${BUILD:-build}/ci

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Tabulates the supply drop of sign-off runs, one report a run and a summary."""
-
 import argparse
 import json
 import os
@@ -191,7 +189,7 @@ def summary(runs):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument('--lane-runs', nargs='+', required=True, help='the lane\'s runs, one folder a placement')
     parser.add_argument('--lane-limits', required=True)
     parser.add_argument('--top-run', required=True)

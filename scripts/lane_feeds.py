@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the supply feed points of each placed lane, in the lane's own frame, for its drop analysis."""
 import argparse
 import os
 import re
@@ -83,7 +82,7 @@ def on_pin(x, y, rects):
 # on its M7 pins of the same net. One file per lane holds them as [power]
 # sources, with the bumps over the lane.
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="cluster layout with its supply grid")
     parser.add_argument("--lef", required=True, help="the lane's LEF")
     parser.add_argument("--macro", default="rdo_lane")

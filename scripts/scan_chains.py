@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Traces the scan chains of a stitched netlist from each scan_in bit to its scan_out bit, through buffers, inverters and submodules."""
-
 import argparse
 import collections
 import re
@@ -223,7 +221,7 @@ def scan_flops(modules, name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("netlists", nargs="+", help="the stitched netlist, and those of its hardened blocks")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", help="chain table to write: chain, length, inverted")

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds every level to GDS, runs the sign-off command on each and then the project's own checks.
 set -u
 cd "$(dirname "$0")/.."
 logs=build/signoff_logs

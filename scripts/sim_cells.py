@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes a run-time copy of the kit's cell models under the LVT and SLVT names that the netlists use."""
-
 import argparse
 import glob
 import os
@@ -21,7 +19,7 @@ def own_modules(paths):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("out", help="the Verilog file to write")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms", "asap7", "verilog", "stdcell"))
