@@ -77,7 +77,9 @@ LANE_FLOW_FILES := $(sort $(filter-out flow/lane/views.tcl flow/lane/views_hando
 	$(wildcard flow/common/*))
 LANE_ORFS := $(abspath $(LANE)/orfs)
 LANE_RESULTS := $(LANE_ORFS)/results/asap7/rdo_lane/base
-LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/lane/config.mk) \
+# The flow's stages are named in order on one command line, so its make
+# runs serially even under make -j, which would start them side by side.
+LANE_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/lane/config.mk) \
 	WORK_HOME=$(LANE_ORFS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOL_VARS)
 
 $(LANE_STAMPS)/synth.in: FORCE
@@ -201,7 +203,7 @@ TOP_FLOW_FILES := $(sort $(filter-out flow/cluster/views.tcl,$(wildcard flow/clu
 TOP_ORFS := $(abspath $(TOP)/orfs)
 TOP_RESULTS := $(TOP_ORFS)/results/asap7/rdo_cluster/base
 TOP_LOGS := $(TOP_ORFS)/logs/asap7/rdo_cluster/base
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/cluster/config.mk) \
+TOP_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/cluster/config.mk) \
 	WORK_HOME=$(TOP_ORFS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOL_VARS) \
 	LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_VIEWS)/rdo_lane_slow.lib LANE_LIB_FAST=$(LANE_VIEWS)/rdo_lane_fast.lib \
 	LANE_GDS=$(LANE_GDS)
