@@ -187,6 +187,10 @@ module rdo_cluster_tb;
   int stall_left = 0;
   bit stall_low = 1'b0;
   int stall_length = 0;
+  int stall_aim = -1;           // next low window starts at any beat (-1), a first (0) or a last beat (1)
+  int hold_last_percent = 0;    // chance that a flowing stream holds a block's last beat
+  int hold_left [STREAMS] = '{0, 0, 0};
+  int hold_block [STREAMS] = '{-1, -1, -1};
   int stall_windows = 0;
   int stall_checks = 0;
   bit lead_reported = 1'b0;
@@ -347,17 +351,20 @@ module rdo_cluster_tb;
       end
     end
 
-    // A stalled stream lets the others run ahead by one 8x8 block at most.
+    // No stream runs ahead of another by more than one 8x8 block, so none
+    // starts a block before every stream has finished the block before.
     if (stall_order_check && stall_stream >= 0 && !clk_reset_active && !lead_reported) begin
-      for (int other = 0; other < STREAMS; other++) begin
-        if (other != stall_stream && !lead_reported &&
-            (position[other] > position[stall_stream] + 1 ||
-             (position[other] == position[stall_stream] + 1 && out_beat[other] > 0)))
-        begin
-          fail($sformatf("%s is at block %0d beat %0d while stalled %s is at block %0d",
-                         stream_name(other), position[other], out_beat[other],
-                         stream_name(stall_stream), position[stall_stream]));
-          lead_reported = 1'b1;
+      for (int ahead = 0; ahead < STREAMS; ahead++) begin
+        for (int behind = 0; behind < STREAMS; behind++) begin
+          if (ahead != behind && !lead_reported &&
+              (position[ahead] > position[behind] + 1 ||
+               (position[ahead] == position[behind] + 1 && out_beat[ahead] > 0)))
+          begin
+            fail($sformatf("%s is at block %0d beat %0d while %s%s is at block %0d beat %0d",
+                           stream_name(ahead), position[ahead], out_beat[ahead],
+                           stall_label(behind), stream_name(behind), position[behind], out_beat[behind]));
+            lead_reported = 1'b1;
+          end
         end
       end
     end
@@ -368,6 +375,8 @@ module rdo_cluster_tb;
       next_ready = chance(ready_percent[stream]);
       if (stream == stall_stream && stall_hold) begin
         next_ready = 1'b0;
+      end else if (stream == stall_stream && stall_left == 0 && !stall_low && !stall_aim_reached()) begin
+        next_ready = 1'b1;
       end else if (stream == stall_stream) begin
         if (stall_left == 0) begin
           if (stall_low) begin
@@ -377,9 +386,20 @@ module rdo_cluster_tb;
           stall_low = !stall_low;
           stall_left = stall_low ? stall_low_min + $urandom_range(stall_low_max - stall_low_min) : 1 + $urandom_range(30);
           stall_length = stall_left;
+          if (!stall_low) stall_aim = stall_windows % 3 == 0 ? 1 : int'($urandom_range(2)) - 1;
         end
         stall_left--;
         next_ready = !stall_low;
+      end else if (hold_left[stream] > 0) begin
+        hold_left[stream]--;
+        next_ready = 1'b0;
+      end else if (hold_last_percent > 0 && position[stream] < order_count && hold_block[stream] != position[stream] &&
+                   out_beat[stream] == stream_beats(stream) - 1) begin
+        hold_block[stream] = position[stream];
+        if (chance(hold_last_percent)) begin
+          hold_left[stream] = 19 + $urandom_range(30);
+          next_ready = 1'b0;
+        end
       end
       case (stream)
         0: lvl_ready <= next_ready;
@@ -398,6 +418,23 @@ module rdo_cluster_tb;
       finish_run();
     end
   end
+
+  function automatic string stall_label(int stream);
+    if (stream == stall_stream) return "stalled ";
+    return "";
+  endfunction
+
+  function automatic int stream_beats(int stream);
+    return stream == 2 ? 1 : block_beats(order[position[stream]]);
+  endfunction
+
+  // A low window aimed at a block's last beat starts with the stalled stream
+  // holding that beat, when the others could take the next block too soon.
+  function automatic bit stall_aim_reached();
+    if (stall_aim < 0) return 1'b1;
+    if (position[stall_stream] >= order_count) return 1'b0;
+    return out_beat[stall_stream] == (stall_aim == 0 ? 0 : stream_beats(stall_stream) - 1);
+  endfunction
 
   // At the end of a long stall the others must have taken exactly the block
   // that the stalled stream holds, once that block has had time to be scored,
@@ -693,8 +730,15 @@ module rdo_cluster_tb;
       default: check_stall_window(cost_valid);
     endcase
     stall_hold = 1'b0;
+
+    // random windows, the other two streams stalling against each other and
+    // often holding the last beat of a block
+    ready_percent = '{70, 70, 70};
+    hold_last_percent = 50;
     while (sent_upto < block_count) @(posedge clk);
     wait_outputs();
+    ready_percent = '{100, 100, 100};
+    hold_last_percent = 0;
     stall_order_check = 1'b0;
     stall_stream = -1;
     finish_checks();
@@ -704,8 +748,18 @@ module rdo_cluster_tb;
   endtask
 
   task automatic test_mixed();
+    int entry;
     gap_percent = 10;
     ready_percent = '{85, 90, 70};
+
+    // A kernel write with TABLE_LOAD clear goes in before the first block.
+    // It hits row 0 of kernel 5, 4x4 part, which candidate 6 uses on the
+    // case's 4x4 blocks (LFNST set 2), and candidate 6 wins three of them.
+    apply_config(0);
+    entry = 32 + 4 * (32 * 5 + 3);
+    cfg_write(KERNEL_BASE + 12'(entry - 32), ~table_shadow[entry]);
+    check_read(DROPPED, 32'h1, "DROPPED after a kernel write with TABLE_LOAD clear");
+
     run_blocks(0, block_count, 0);
     finish_checks();
   endtask
@@ -784,8 +838,17 @@ module rdo_cluster_tb;
     finish_checks();
   endtask
 
+  // Each DC block goes into an empty cluster. Dispatch then sends its
+  // candidates 1 to 3 to lane 0 whatever the random timing, which decides
+  // the lanes of every later block.
   task automatic test_directed();
-    run_blocks(0, block_count, 0);
+    int dc_blocks;
+    dc_blocks = int'(counts[4]);
+    for (int block = 0; block < dc_blocks; block++) begin
+      run_blocks(block, block + 1, 0);
+      wait_outputs();
+    end
+    run_blocks(dc_blocks, block_count, 0);
     finish_checks();
   endtask
 
@@ -928,8 +991,39 @@ module rdo_cluster_tb;
     shadow_lambda = written_lambda;
     stream_limit = block_count;
     reload_after_reset(stream_base);
-
     while (sent_upto < block_count) @(posedge clk);
+
+    // third pulse while a TABLE_LOAD write waits for the last block: the
+    // write is performed again after the reset
+    rises = reset_rises;
+    fork
+      begin
+        cfg_write(CTRL, 32'h1);
+        if (reset_rises == rises || ack_time < reset_rise_time)
+          fail($sformatf("TABLE_LOAD write acknowledged at %0t, not after rst_n rose", ack_time));
+      end
+      begin
+        clk_cycles(60 + $urandom_range(40));
+        clk_reset_pulse(20 + $urandom_range(20));
+      end
+    join
+    check_read(CTRL, 32'h1, "CTRL after a TABLE_LOAD write cut by rst_n");
+
+    // fourth pulse with the port free: a QP write issued in the first
+    // cfg_clk cycle after rst_n rises takes effect
+    written_qp = 'h2B;
+    rises = reset_rises;
+    fork
+      clk_reset_pulse(20 + $urandom_range(20));
+      begin
+        while (reset_rises == rises) #(0.01);
+        cfg_end_time = -1.0;
+        cfg_write(QP, 32'(written_qp));
+      end
+    join
+    check_read(QP, 32'(written_qp), "QP written in the first cycle after rst_n");
+    check_read(CTRL, 32'h1, "CTRL after rst_n");
+    check_read(LAMBDA, 32'h0, "LAMBDA after rst_n");
     finish_checks();
   endtask
 

@@ -104,6 +104,9 @@ module rdo_lane_tb;
   int send_limit = 0;          // jobs below this may be sent
   int job_gap = 0;             // most idle cycles between jobs
   int rpt_ready_percent = 100;
+  int rpt_hold_percent = 0;    // chance of a long window with rpt_ready low
+  int rpt_hold_min = 0;
+  int rpt_hold_max = 0;
   int out_ready_percent = 100;
   int fetch_percent = 100;     // chance of fetching in a cycle where allowed
   int keep_percent = 70;
@@ -125,6 +128,7 @@ module rdo_lane_tb;
   int loads_done = 0;
   int resets_done = 0;
   int reset_left = 0;
+  int rpt_hold_left = 0;
   int reset_age = 0;           // cycles since rst_n last fell, as of the sampled cycle
   bit rst_n_before = 1'b0;
   int since_reset = 1000;      // cycles since rst_n last rose, as of the sampled cycle
@@ -376,7 +380,15 @@ module rdo_lane_tb;
         fetch_wait = 0;
       end
 
-      rpt_ready <= chance(rpt_ready_percent);
+      if (rpt_hold_left > 0) begin
+        rpt_hold_left--;
+        rpt_ready <= 1'b0;
+      end else if (rpt_hold_percent > 0 && chance(rpt_hold_percent)) begin
+        rpt_hold_left = rpt_hold_min + $urandom_range(rpt_hold_max - rpt_hold_min);
+        rpt_ready <= 1'b0;
+      end else begin
+        rpt_ready <= chance(rpt_ready_percent);
+      end
       out_ready <= chance(out_ready_percent);
     end
 
@@ -498,6 +510,9 @@ module rdo_lane_tb;
 
   task automatic test_stalls();
     rpt_ready_percent = 45;
+    rpt_hold_percent = 2;
+    rpt_hold_min = 300;
+    rpt_hold_max = 800;
     out_ready_percent = 40;
     fetch_percent = 30;
     fetch_batch = 4;

@@ -553,11 +553,13 @@ def top_cases(seed):
     # directed blocks (R1, R4, ties, saturated records), LFNST only on 4x4 blocks of set 0
     rng = random.Random(seed + 18)
     case = TopCase('directed', tables)
+    dc_blocks = 0
     for residual, size, qp, lam in dst_dc_blocks(tables[0]):
         mask = 0x7F if size == 4 else no_lfnst
         for transpose in (0, 1):
             case.add(rng, residual, size, 0, transpose, qp, lam, mask, 0)
         case.add(rng, residual, size, 0, 1, qp, lam, 0x03, 0)
+        dc_blocks += 3
     for residual, size, lfnst_set, transpose, qp, lam in tie_blocks(tables[0], rng, 4):
         case.add(rng, residual, size, lfnst_set, transpose, qp, lam, 0x7F if size == 4 else no_lfnst, 0)
     for residual, size, lfnst_set, transpose, qp, lam in saturated_blocks(tables[2], rng, 3):
@@ -565,7 +567,7 @@ def top_cases(seed):
     case.add(rng, [0] * 64, 8, 0, 0, 20, typical_lambda(20), no_lfnst, 2)
     case.add(rng, [-1024] * 16, 4, 0, 1, 0, 0, 0x7F, 2)
     saturating_blocks(case, rng, 3, 1, 6)
-    summary['directed'] = (case.write(), case.winners)
+    summary['directed'] = (case.write(extra=(dc_blocks,)), case.winners)
 
     return summary
 
