@@ -3,7 +3,7 @@ Physical design
 
 The cluster is built in two levels. The lane ``rdo_lane`` is hardened once, with its seven SRAM macros, and placed eight times in the top ``rdo_cluster``. The lanes stand in two rows of four on either side of a horizontal spine, which holds all of the top's logic and carries the job bus, the table load bus and the result chain. Every lane port lies on the lane's south edge, and both rows face the spine with that edge. The supply comes from a bump array over the whole cluster through an M8/M9 mesh.
 
-These notes give the sizes, the rules that derive them and the state of each figure. A figure marked *estimate* comes from the plan. A figure marked *run* comes from a run of the flow, named where it is given. The outline, placement, spine and clock figures come from the build of commit ``5008684``, in which the lane is 146.448 x 231.120 um and the cluster 623.808 x 507.600 um. The figures of the spine's regions, its global routing and its legalization come from an earlier placement run of the top, with a lane of 144.288 x 228.960 um, and were not measured again.
+These notes give the sizes, the rules that derive them and the state of each figure. A figure marked *estimate* comes from the plan. A figure marked *run* comes from a run of the flow, named where it is given. Unless another run is named, *run* figures come from the build of ``make signoff`` on a clean checkout of commit ``33e83ee`` (``runs/third_pass.rst``), in which the lane is 146.448 x 231.120 um and the cluster 623.808 x 507.600 um. The table of region edges alone comes from the placement experiment of commit ``86e7c5c``, on a lane of 144.288 x 228.960 um, and was not run again.
 
 Lane
 ----
@@ -105,7 +105,7 @@ The spine's height is set by its horizontal wires on M4 and M6, again at 60% of 
 
 The plan's first estimate of about 30 um for the spine holds. With the plan's lane of about 103 x 165 um (*estimate*), the same rules give a die of about 468 x 387 um, above the plan's 448 x 360 um because of the lane's own margins and the half channels at the edges.
 
-Global routing of the placed spine (*run*) used 14% of M2, 20% of M4 and 16% of M6, with 31 tracks of overflow in all. The tightest gcell, at 98%, lies where the output buffers meet the port band of ``u_lane_3``.
+Global routing of the placed spine (*run*) used 13.9% of M2, 22.6% of M4 and 20.1% of M6, and ended with 8 tracks of overflow on 8 gcell edges, each with free tracks beside it. Detailed routing cleared them.
 
 Spine placement
 ~~~~~~~~~~~~~~~
@@ -125,20 +125,20 @@ Regions follow the data flow from west to east. Every standard cell of the synth
      - 115 or 116 each
    * - ``intake``
      - the west ports' logic through two register stages (input registers, staging buffer)
-     - x = 0 to 94.97 um
-     - 5,411
+     - x = 0 to 109.41 um
+     - 5,486
    * - ``output``
      - the last two register stages before the east ports, found backwards
-     - x = 470.57 to 615.168 um
-     - 8,323
+     - east of x = 459.20 um
+     - 8,338
    * - ``spine``
      - every other cell, the north port buffers included
      - between the two
-     - 7,248
+     - 7,204
 
 A logic cell joins a group when at least half of its inputs come from the group, or when all of its loads are in it, so that a region's edge cuts buses rather than the read multiplexers behind a register bank or the enable multiplexers ahead of it. Selects and resets (nets of more than 64 pins) are not counted. The intake and output regions are sized for 30% cell density.
 
-.. list-table:: Region edges (*run*)
+.. list-table:: Region edges (*run*, commit ``86e7c5c``)
    :header-rows: 1
 
    * - Figure
@@ -159,7 +159,7 @@ A logic cell joins a group when at least half of its inputs come from the group,
 
 The ports are buffered in the placement hook, so that each buffer joins the group on its port's side. The stock timing-driven placement would strip those buffers again, so global placement is run without it. A soft blockage keeps the global placer out of the central channel, while the repair step may still put repeaters there (it did, along the north ports' wires).
 
-In the run, global placement ended at 6.1% overflow, and no cell that it placed moved more than 1.9 um in legalization. Repair added 1,743 buffers, which the legalizer moved up to 174 um from where repair had dropped them. The placement check and both supply checks passed. The stages from the netlist to detailed placement took 25 to 36 s on four cores.
+In the run, global placement ended at 5.5% overflow. Repair added 2,105 buffers on 1,504 nets, and no cell moved more than 0.8 um in legalization. The placement check and both supply checks passed. Each stage from the netlist to detailed placement took under 12 s on eight threads.
 
 Pins
 ----
