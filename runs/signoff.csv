@@ -2,20 +2,20 @@ name,figure,value
 rdo_cluster,bench_cycles_per_block,220.6
 rdo_cluster,bench_steady_from_ns,13885
 rdo_cluster,bench_steady_to_ns,18296.2
-rdo_cluster,cell_area_um2,4320.23
+rdo_cluster,cell_area_um2,4316.09
 rdo_cluster,core_area_um2,314206
 rdo_cluster,die_area_um2,316645
 rdo_cluster,excepted_endpoints,1010
 rdo_cluster,exceptions,12
-rdo_cluster,hold_slack_ns,0.007418
-rdo_cluster,ir_drop_at_peak_pct,2.97996
+rdo_cluster,hold_slack_ns,0.006832
+rdo_cluster,ir_drop_at_peak_pct,2.15556
 rdo_cluster,max_delays_ns,16.25
 rdo_cluster,period_ns,1.25
-rdo_cluster,power_mw,457.677
-rdo_cluster,setup_slack_ns,0.191701
+rdo_cluster,power_mw,456.171
+rdo_cluster,setup_slack_ns,0.141848
 rdo_cluster,synth_cells,21793
 rdo_cluster,timed_endpoints,28708
-rdo_cluster,wire_length_um,465201
+rdo_cluster,wire_length_um,465324
 rdo_lane,bench_cycles_per_candidate,256
 rdo_lane,bench_steady_from_ns,9171.2
 rdo_lane,bench_steady_to_ns,16531.2
