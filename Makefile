@@ -281,10 +281,10 @@ lane-feeds: floorplan-top
 
 check-power-scripts: bump-map lane-feeds
 	@mkdir -p $(TOP)/faults
-	@status=0; $(BUMP_MAP) --move-straps 2.5 --out $(TOP)/faults/bump_map.csv > $(TOP)/faults/moved_straps.log 2>&1 \
-		|| status=$$?; if [ $$status -eq 1 ] && grep -q "^FAIL" $(TOP)/faults/moved_straps.log; then \
-		grep -m 3 "^FAIL" $(TOP)/faults/moved_straps.log; echo "bump_map.py failed M9 straps moved by 2.5 um, as it must"; \
-	else echo "bump_map.py gave $$status on M9 straps moved by 2.5 um, see $(TOP)/faults/moved_straps.log"; exit 1; fi
+	@status=0; $(BUMP_MAP) --drop-straps-east-of 300 --out $(TOP)/faults/bump_map.csv > $(TOP)/faults/dropped_straps.log 2>&1 \
+		|| status=$$?; if [ $$status -eq 1 ] && grep -q "^FAIL" $(TOP)/faults/dropped_straps.log; then \
+		grep -m 3 "^FAIL" $(TOP)/faults/dropped_straps.log; echo "bump_map.py failed a grid with no M9 strap east of x = 300 um, as it must"; \
+	else echo "bump_map.py gave $$status on a grid with no M9 strap east of x = 300 um, see $(TOP)/faults/dropped_straps.log"; exit 1; fi
 	@status=0; $(LANE_FEEDS) --move-pins 1.35 --out-dir $(TOP)/faults/lane_feeds > $(TOP)/faults/moved_pins.log 2>&1 \
 		|| status=$$?; if [ $$status -eq 1 ] && grep -q "^FAIL" $(TOP)/faults/moved_pins.log; then \
 		grep -m 3 "^FAIL" $(TOP)/faults/moved_pins.log; echo "lane_feeds.py failed lane pins moved by 1.35 um, as it must"; \

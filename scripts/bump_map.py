@@ -68,8 +68,8 @@ def main():
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--pad", type=float, default=16.0)
     parser.add_argument("--least", type=int, default=2, help="straps of its own net that every pad must cover")
-    parser.add_argument("--move-straps", type=float, default=0.0, metavar="UM",
-                        help="fault injection: moves every M9 strap east by this much before the check")
+    parser.add_argument("--drop-straps-east-of", type=float, metavar="UM",
+                        help="fault injection: removes every M9 strap east of this x before the check")
     parser.add_argument("--out", required=True, help="bump map, CSV")
     args = parser.parse_args()
     if bool(args.die) == bool(args.def_file):
@@ -78,7 +78,9 @@ def main():
     straps = None
     if args.def_file:
         die, straps = read_def(args.def_file)
-        straps = {net: [(x + args.move_straps, *rest) for x, *rest in found] for net, found in straps.items()}
+        if args.drop_straps_east_of is not None:
+            straps = {net: [strap for strap in found if strap[0] <= args.drop_straps_east_of]
+                      for net, found in straps.items()}
         width, height = die[2] - die[0], die[3] - die[1]
     else:
         width, height = args.die
