@@ -84,7 +84,7 @@ Clock insertion and skew
 Results
 -------
 
-The rows come from the builds of their time, named where they matter. Those marked ``5008684`` come from the build that both levels' last sign-off runs read (``runs/second_pass.rst``).
+The rows of the first table come from the builds of their time, named where they matter. Those of the second come from the run of ``make signoff`` from a clean checkout of commit ``9ed57e7`` (``runs/third_pass.rst``, sections Clean run and Flat timing and clock).
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ The rows come from the builds of their time, named where they matter. Those mark
 
 ``out_last`` was read from an unwritten queue entry, so it stayed X until the first beat left the lane. It is now qualified by ``out_valid``, and its port register is reset.
 
-On the build of ``5008684``:
+In the clean run of commit ``9ed57e7``:
 
 .. list-table::
    :header-rows: 1
@@ -143,11 +143,11 @@ On the build of ``5008684``:
      - Input
      - Result
    * - ``check_slvt.py``
-     - routed lane, routed top, flat cluster (695,499 cells)
-     - PASS, 8.1%, 5.2% and 8.0%
+     - routed lane (83,765 cells), routed top (26,823), flat cluster (696,943)
+     - PASS, 4.0%, 5.6% and 4.0%
    * - ``check_utilization.py``
      - routed lane (core 142.128 x 226.800 um)
-     - PASS, 54.47%
+     - PASS, 54.24%
    * - ``scan_shift_sim.sh``
      - routed lane, chains of 4,241, 4,241, 4,241 and 4,242 flops
      - PASS, no wrong bit in 4,498 shifts
@@ -155,15 +155,17 @@ On the build of ``5008684``:
      - routed top with the routed lane, 20 chains
      - PASS, no wrong bit in 8,740 shifts
    * - ``reset_xsim.sh``
-     - routed top with the routed lanes
-     - PASS, every control output known from the 2nd to 6th edge of its clock
+     - lane and top RTL, routed lane, routed top with the routed lanes
+     - PASS
    * - ``flat_timing.tcl``
      - both levels' sign-off outputs, ``func`` and ``shift``, SS and FF
-     - PASS, ``func`` setup +43.22 ps at SS and hold +3.33 ps at FF, ``shift`` setup +4,890 ps and hold +3.33 ps
+     - PASS, ``func`` setup +45.14 ps at SS and hold +3.13 ps at FF, ``shift`` setup +4,864.10 ps and hold +4.26 ps, ``cfg_clk`` hold +9.84 ps at FF
    * - ``clock_check.tcl``
      - the same, 142,391 clock pins
-     - PASS, insertion 493.0 ps, skew 85.2 ps
+     - PASS, insertion 490.2 ps, skew 81.4 ps
 
-The flat timing check first failed on this build: it counted the reserved inputs ``res_data[63:48]``, which no pin reads, as drivers without parasitics. Such ports now pass like an unused SRAM output. The flat scripts ran first on the top's outputs from a run of the parasitics alone (``--only parasitics``), and again on the top's whole-run outputs of the same layout, with the same figures. The reset and scan simulations of the top read the netlist of the first of these.
+The thinnest flat hold (+3.13 ps) is set in every lane by ``u_cost.square[1][1]`` to ``u_cost.pair_sum[1]``, a path that the lane's own run puts above its worst of +6.89 ps.
+
+The flat timing check first failed on the build of ``5008684``, since it counted the reserved inputs ``res_data[63:48]``, which no pin reads, as drivers without parasitics. Such ports now pass like an unused SRAM output. In the clean run the flat scripts read the outputs of both levels' whole sign-off runs.
 
 Each script was also seen to fail on a faulty input of its own: a netlist with a third of its cells swapped to SLVT, a DEF without routing, a top whose core reset never asserts, a scan flop with SE tied low, a stand-in lane with a 300-inverter path, one lane's clock delayed by 40 buffers, and a lane read with the top's parasitics.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by reviewers who had no part in it. A second set of cases (S1 to S4) came from a later reading of the plan and the requirements. Each finding below changed the specification as stated, and each has a test or run that covers it. The last column gives the state of that test at the commit that last touched this file. The benches' states come from the sign-off command's bench, coverage and gate-level checks of both levels' whole runs (``runs/second_pass.rst``).
+The plan was reviewed against the requirements before design work started, by reviewers who had no part in it. A second set of cases (S1 to S4) came from a later reading of the plan and the requirements. Each finding below changed the specification as stated, and each has a test or run that covers it. The last column gives the state of that test at the commit that last touched this file. The states come from the run of ``make signoff`` from a clean checkout of commit ``9ed57e7`` (``runs/third_pass.rst``, section Clean run), and the benches' states from that run's bench, coverage and gate-level checks of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -42,13 +42,13 @@ The plan was reviewed against the requirements before design work started, by re
      - The top's mesh, with each rail's bumps about 70 um apart on a thin M9, needs 1.1 to 3.4% at 1.25 times the peak power, against the 1.25% first given to the top.
      - The 3% at 1.25x is shared as 2.375% for the top and 0.625% for the lane (1.9% and 0.5% at the workload's power). Bumps are modelled by their pad footprint on M9.
      - top IR run, and a lane IR run at each of the eight placements
-     - open: the lane passes at all eight placements (0.472% worst rail). The top's whole run with the lanes' current failed at 2.384%; its grid was widened and reads 1.651% (VDD) and 1.730% (VSS), 2.163% at 1.25 times the power in a power and drop run (``runs/second_pass.rst``)
+     - passes: the lane at all eight placements, 0.298% on the worst rail and 0.373% at 1.25 times the power (``runs/ir_placements.rst``), and the top's whole run with the lanes' current at 1.645% (VDD) and 1.724% (VSS), 2.156% at 1.25 times the power (``runs/third_pass.rst``)
    * - R6
      - high
      - With the job bus's common clock point at the spine centre, 5% derate on the two branches adds 43 ps, so flat skew reaches 108 ps and the latest register 593 ps of insertion.
      - The skew budget carries OCV (40 ps in a lane, 10 ps between lane pins, 15 ps for top registers, 45 ps of derate). Boundary registers have their own copy per column, clocked from that column's tap.
      - the flat clock insertion and skew script, at SS with derates
-     - passes: 85.2 ps of skew and 493.0 ps of insertion over 142,391 clock pins (``runs/second_pass.rst``)
+     - passes: 81.4 ps of skew and 490.2 ps of insertion over 142,391 clock pins (``runs/third_pass.rst``)
    * - R7
      - medium
      - A west macro column of ``u_result``, two tiles and a kernel copy is 182 um in a 158 um core, and the tiles can't stand side by side.
@@ -60,7 +60,7 @@ The plan was reviewed against the requirements before design work started, by re
      - An outline at 54% with the synthesized area ends near 60% once scan, repair, hold buffers and the tree are added.
      - Utilization is defined on the routed lane and must land at 54%. The outline is sized from the synthesized cell area times the growth measured on the routed lane (1.18).
      - the utilization check on the routed lane
-     - passes: 54.47% routed (``runs/second_pass.rst``)
+     - passes: 54.24% routed (``runs/third_pass.rst``)
    * - R9
      - high
      - A rate table rewritten under traffic lets a block in between two words, so it is scored with part new and part old tables.
@@ -84,7 +84,7 @@ The plan was reviewed against the requirements before design work started, by re
      - A gated register bank whose enable powers up at 0 sees no clock edge during reset, so valid bits keep their power-up values. Four-state simulation hides this.
      - Every clock gate's enable is ORed with its domain's reset inside ``rdo_clock_gate``, and reset lasts at least 16 cycles.
      - gate-level runs from random starts (sign-off), and the four-state reset simulation
-     - passes at the lane (gate-level runs from three random starts and all ones, reset check) and in the top's gate-level runs (``runs/second_pass.rst``)
+     - passes at the lane (its whole sign-off, gate-level runs included), in all 22 of the top's gate-level runs, and in the reset simulation on RTL and on both routed netlists (``runs/third_pass.rst``)
    * - S1
      - high
      - With every lane idle and 3 of a block's 16 beats received, setting TABLE_LOAD was acknowledged at once. The block was then scored while the tables changed.

@@ -3,7 +3,7 @@ Integration of the cluster
 
 The cluster ``rdo_cluster`` is a hard block of 623.808 x 507.600 um in ASAP7. It holds eight lanes of 146.448 x 231.120 um in two rows of four, the spine between the rows and 56 SRAMs inside the lanes. It runs on ``clk`` at 800 MHz and ``cfg_clk`` at 200 MHz, takes its supply from bumps over its whole area through its own M8 and M9 mesh, and has its signal pins on the west, east and north edges. The encoder chip places four clusters, one per 1080p60 stream, and each cluster has its own clocks, resets, streams and register port.
 
-Figures below come from the build of commit ``5008684``, which both levels' last sign-off runs read, unless another run is named. Every run is recorded in ``runs/``, and ``runs/second_pass.rst`` holds the latest one of each level.
+Figures below come from the run of ``make signoff`` from a clean checkout of commit ``9ed57e7``, unless another run is named. It built and judged both levels in 11,815 s on eight threads, and 18 of its 20 steps passed (see Open items for the other two). Every run is recorded in ``runs/``, and ``runs/third_pass.rst``, section Clean run, holds this one.
 
 Outline and pins
 ----------------
@@ -102,28 +102,23 @@ The two shares add up to the whole 3%, so none of it is left to the chip. The dr
      - VDD
      - VSS
      - At 1.25 times the power
-   * - top, grid of ``8e71b77``
-     - power and drop checks alone
-     - 1.651%
-     - 1.730%
-     - 2.163%
-   * - top, grid of ``5008684``
+   * - top
      - whole sign-off run
-     - 2.099%
-     - 2.384%
-     - 2.98%
+     - 1.645%
+     - 1.724%
+     - 2.156% (worst rail)
    * - lane, upper row and lower row
      - power and drop at each of the eight placements
-     - 0.3168% and 0.3211%
-     - 0.4716% and 0.4721%
-     - 0.590% (worst rail)
+     - 0.273% and 0.274%
+     - 0.296% and 0.298%
+     - 0.373% (worst rail)
 
-All rows come from ``runs/second_pass.rst``. The present grid is that of ``8e71b77``, which has had no whole sign-off run of the top.
+Both levels pass. The top's row comes from its sign-off in the clean run (``runs/third_pass.rst``, section Clean run), with the worst VDD point in ``u_lane_6`` at (390.6, 122.0) um and the worst VSS point in ``u_lane_1`` at (233.7, 385.6) um. The lane's row comes from ``make lane-ir`` and ``make ir-reports`` on the same build, with 1,196 feed points at each placement (``runs/ir_placements.rst``).
 
 Power
 ~~~~~
 
-On the workload run at SS (0.63 V), the top's whole sign-off run read 457.7 mW for the cluster, each lane taking the 56.11 mW of its own run (``runs/second_pass.rst``). Four clusters thus draw about 1.83 W on this workload. The SRAMs' power in these runs is that of the specification's ``macro_mw`` in ``signoff/rdo_lane.limits.toml`` added to their Liberty figures.
+On the workload run at SS (0.63 V), the top's whole sign-off run read 456.17 mW for the cluster, each lane taking the 55.93 mW of its own run. Four clusters thus draw about 1.82 W on this workload. The SRAMs' power in these runs is that of the specification's ``macro_mw`` in ``signoff/rdo_lane.limits.toml`` added to their Liberty figures.
 
 Clocks
 ------
@@ -148,7 +143,7 @@ Both clocks come from the chip, and the cluster has no clock of its own, no divi
 
 The constraints give both clocks 30 ps of setup and 10 ps of hold uncertainty, and 5% early and late derates on cells and nets (10% on the SRAMs, whose views are typical only).
 
-The cluster's tree starts at the ``clk`` pin at the north centre. It reaches the lanes' clock pins at 209.3 to 210.2 ps and the top's registers at 431.4 to 446.7 ps at SS with the parasitics estimated after the tree, against 434.4 ps at the lanes' registers (:doc:`physical`, section Clock). On the routed cluster the latest of its 142,391 clock pins is reached at 493.0 ps at SS with derates, and the skew is 85.2 ps (``runs/second_pass.rst``, flat checks). The specification caps this insertion at 600 ps (``README.rst``, Targets and results). The registers at the ``clk`` ports lie within 13.7 ps of their mean arrival at SS (``runs/second_pass.rst``, top's whole run).
+The cluster's tree starts at the ``clk`` pin at the north centre. It reaches the lanes' clock pins at 209.3 to 210.2 ps and the top's registers at 431.4 to 446.7 ps at SS with the parasitics estimated after the tree, against 434.4 ps at the lanes' registers (:doc:`physical`, section Clock). On the routed cluster the latest of its 142,391 clock pins is reached at 490.2 ps at SS with derates (an ``rclk`` pin of ``u_lane_7/u_inv_tile_1``), and the skew is 81.4 ps (``make flat-clock``, in ``runs/third_pass.rst``, section Flat timing and clock). The specification caps this insertion at 600 ps (``README.rst``, Targets and results). In the sign-off runs the registers at the top's ``clk`` port lie within 11.1 ps of their mean arrival, and those at the lane's clock port within 6.5 ps.
 
 The port budgets are counted from the mean clock arrival at the cluster's registers, not from the ``clk`` pin. The chip's registers on the streams must therefore be clocked later than the cluster's ``clk`` pin by about the insertion of the cluster's registers (431.4 to 446.7 ps at SS) to see the budgets below.
 
@@ -202,7 +197,7 @@ Only the six flops of the three reset synchronizers are outside the scan chains.
      - the top's ``cfg_clk`` flops
      - 82
 
-The lane's chain lengths come from :doc:`checks`, section Results, on the build of ``5008684``. The top's come from ``runs/top_scan.rst``, on the build of ``82867ae``. The shift simulation traced and shifted all 20 chains of the routed top with the routed lane on the build of ``5008684``, with no wrong bit in 8,740 shifts.
+The lane's chain lengths come from :doc:`checks`, section Results, in the clean run. The top's come from ``runs/top_scan.rst``, on the build of ``82867ae``. In the clean run the shift simulation traced and shifted all 20 chains of the routed top with the routed lane, with no wrong bit in 8,740 shifts.
 
 To shift, ``scan_en`` and ``test_mode`` are held at 1, both resets are held high and both clocks run at 10 ns. ``test_mode`` bypasses the reset synchronizers, so the reset pins reach the flops directly. It is set before a test and held through it. Each scan flop inverts (its output is ``QN``), so a chain's polarity follows its number of flops. The test program takes each chain's length and polarity from the trace of ``scripts/scan_chains.py``.
 
@@ -229,19 +224,19 @@ Timing is judged at three corners.
    * - FF (fast)
      - setup and hold in both modes. Hold is tightest here.
 
-The top's layout reads the lane's slow and fast views. Sign-off timed both modes at all three corners. The top's whole run read setup +191.7 ps and hold +7.4 ps with the lanes by their views, and the flat cluster read setup +43.22 ps at SS and hold +3.33 ps at FF in ``func`` (``runs/second_pass.rst``).
+The top's layout reads the lane's slow and fast views. Sign-off timed both modes at all three corners. The top's whole run read setup +141.8 ps at SS and hold +6.8 ps at FF with the lanes by their views, and the flat cluster read setup +45.14 ps at SS and hold +3.13 ps at FF in ``func``.
 
-The hand-off views are built by ``make views`` into the build folder. They are, for the cluster and for the lane:
+The hand-off views are built by ``make views`` under ``build/views/rdo_cluster`` and ``build/views/rdo_lane``, and the target passed in the clean run. They are, for the cluster and for the lane:
 
 * GDS, the lanes merged into the cluster's
 * LEF abstract
-* Liberty at SS, TT and FF
+* Liberty at SS, TT and FF, each written in a session of its own
 * netlist
 * SPEF for the timing corners
 * SDC for each mode, ``func`` and ``shift``
 * the routed database
 
-Until that target is in place, ``make lane-views`` writes the lane's LEF and Liberty at the three corners, and ``make lane`` and ``make top`` write each level's GDS.
+``make lane-views`` writes the lane's LEF and Liberty alone, which the top's layout reads. Its Liberty gives the lane a clock-to-output delay of 350.3 ps at SS, 261.1 ps at TT and 209.5 ps at FF, and a clock insertion of 247.6, 191.8 and 160.5 ps, and ``scripts/check_views.py`` passes on these views.
 
 The SRAMs are the kit's ``fakeregfile_64x64``, ``fakeram_256x64`` and ``fakeram_256x128``, which have no layout. Their cells are empty in the GDS, and the chip must merge real SRAM layouts with the same pins and supply bars. Their Liberty is typical only, which the 10% derate covers.
 
@@ -292,11 +287,10 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF. 
 Open items
 ----------
 
-The cluster is not signed off. The items below are open, from ``signoff/pending`` and ``README.rst``.
+The cluster is not signed off. In the clean run the lane's sign-off ended SIGNOFF PASS and the top's ended SIGNOFF OPEN, with 28 checks passed and only its ``drc`` row open. ``signoff/pending`` lists that row as a fault of the sign-off command.
 
-* The top's DRC fails on M4.W.3 with 40,877 markers, every one over one of the 56 SRAMs inside the lanes. The top's deck reads the lanes' GDS without the SRAMs' LEF pins, so the vias onto the SRAMs' M4 supply bars stand alone. ``make check-drc-macros`` confirms that every marker lies over an SRAM, and the lane's own DRC has none. Real SRAM layouts carry the bars under these vias.
-* The top's drop failed its whole run on the grid of ``5008684`` (2.384% against 1.9%, and 2.98% against 2.375% at 1.25 times the power). The present grid of ``8e71b77`` reads 1.730% in a run of the power and drop checks alone, and has had no whole run.
-* ``make signoff`` has not been run from a clean checkout as one command. Its steps were run one by one (``runs/second_pass.rst``).
-* The ``views`` target of the Makefile is not yet in place.
+The top's DRC fails on M4.W.3 with 40,084 markers, every one over one of the 56 SRAMs inside the lanes. The deck ran on 643 of the die's 3,213 windows. It reads the lanes' GDS without the SRAMs' LEF pins, so the vias onto the SRAMs' M4 supply bars stand alone. ``make check-drc-macros`` confirms that every marker lies over an SRAM, and the lane's own DRC has none. Real SRAM layouts carry the bars under these vias.
+
+Besides the top's sign-off, the only step of the clean run that failed was the fault run of the bump map check. Its fault was too weak for the check to fail on, and it was replaced in commit ``db1b12f`` (``runs/third_pass.rst``, section Bump map fault run).
 
 The sign-off configuration differs from the SDC on the scan and register ports. ``signoff/rdo_cluster.toml`` asks 40% for the scan ports in ``func`` and for every port in ``shift``, while the SDC gives ``scan_in[19]``, ``scan_out[19]`` and the register port 45% of the ``cfg_clk`` period in both modes. The table above gives the SDC's figures, which are what the timer reads.

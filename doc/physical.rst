@@ -17,8 +17,8 @@ The lane core is sized from the synthesized cell area ``A``:
 
 The factor 1.18 covers scan, repair, hold buffers and the clock tree, 4,448 um2 is the area of the seven macros, and 54% is the utilization that the routed lane must reach. Widths step by 0.432 um (sites of 0.054 um and M5 tracks of 0.048 um) and heights by 2.16 um (rows of 0.27 um and M4 tracks of 0.048 um), each rounded to the nearest step, so that the lane's pins land on the top's tracks wherever the lane is placed. The die adds a margin of 2.16 um on each side.
 
-* ``A`` is 11,012 um2 (*run*), and the cells grew to 12,997 um2 by routing in the run before the factor was set, which gives the factor. The core is 142.128 x 226.800 um and the die 146.448 x 231.120 um (1:1.58). The routed lane fills 54.47% of its core (*run*, ``scripts/check_utilization.py``).
-* The plan's estimate of ``A`` was about 3,900 um2, for a core of about 103 x 165 um. The lane came out at 75,530 logic cells, against the plan's 27,000 (``runs/mac_columns.rst``).
+* ``A`` is 11,012 um2 (*run*), and the cells grew to 12,997 um2 by routing in the run before the factor was set, which gives the factor. The core is 142.128 x 226.800 um and the die 146.448 x 231.120 um (1:1.58). In the run of ``make signoff`` from a clean checkout of commit ``9ed57e7``, the routed lane fills 54.24% of its core (``scripts/check_utilization.py``, ``runs/third_pass.rst``, section Clean run).
+* The plan's estimate of ``A`` was about 3,900 um2, for a core of about 103 x 165 um. The lane came out at 75,523 cells at synthesis in that run, against the plan's 27,000 (``runs/mac_columns.rst``). The synthesis log counts 75,530, the seven SRAMs included, and the sign-off size check counts 75,437, buffers and ties aside.
 * The top's flow takes the lane's size from its LEF, so none of the top's figures below needs editing when the lane changes.
 
 Macros
@@ -275,14 +275,14 @@ Static drop scales with current, so the 3% per rail at 1.25 times the workload's
      - 0.5%
      - 0.625%
 
-The drop is judged by the sign-off command's ``ir`` check at each level: the lane at each of its eight placements, fed at the points below, and the top from the bumps, with each lane's current from its own run (``runs/second_pass.rst``). The platform gives M8 and M9 no resistance, so the flow's own final report sets them with ``set_layer_rc`` (8.4e-3 and 8.9e-3 from the extraction rules).
+The drop is judged by the sign-off command's ``ir`` check at each level: the lane at each of its eight placements, fed at the points below, and the top from the bumps, with each lane's current from its own run. Both passed in the run of ``make signoff`` at ``9ed57e7`` (:doc:`integration`, section Drop budget). The platform gives M8 and M9 no resistance, so the flow's own final report sets them with ``set_layer_rc`` (8.4e-3 and 8.9e-3 from the extraction rules).
 
 Bumps
 ~~~~~
 
 ``scripts/bump_map.py`` writes the bump map from the die's size. Bumps stand on a 50 um pitch in as many columns and rows as fit with the whole 16 um pad inside the die, centred on it. VDD and VSS alternate in both directions, VDD at the south-west corner. The M9 pairs are placed so that straps stand a quarter and three quarters of the M9 pitch either side of every bump column, which puts three straps of the pad's own net under every pad. Each pad is modelled by three points, 5.3 um apart, along each strap of its own net under it. These points are the ``[power] sources`` of the sign-off configuration. The script fails when a pad covers fewer than two straps of its net.
 
-On the die of 623.808 x 507.600 um this gives 13 columns and 10 rows, 65 bumps of each net, and 585 source points of each net (*run*). With the lanes' current, the first grid (1.6 um straps of M8 and M9 every 10 um) dropped 2.384% against the top's 1.9%, and the present one drops 1.730% (``runs/second_pass.rst``).
+On the die of 623.808 x 507.600 um this gives 13 columns and 10 rows, 65 bumps of each net, and 585 source points of each net (*run*). With the lanes' current, the first grid (1.6 um straps of M8 and M9 every 10 um) dropped 2.384% against the top's 1.9% (``runs/second_pass.rst``). The present one drops 1.724% on VSS and 1.645% on VDD in the run of ``make signoff`` at ``9ed57e7`` (``runs/third_pass.rst``, section Clean run).
 
 Lane feed points
 ~~~~~~~~~~~~~~~~
@@ -333,4 +333,4 @@ The top's flow is the stock flow with hooks in ``flow/cluster``.
      - after detailed placement
      - placement check, supply check of both nets, placed DEF
 
-The clock tree hooks (``cts_pre.tcl``, ``cts_post.tcl`` with ``clock_tree.tcl``) and the final report hooks (``final_pre.tcl``, ``final_post.tcl``) follow these. The sign-off runs of both levels are in ``runs/second_pass.rst``.
+The clock tree hooks (``cts_pre.tcl``, ``cts_post.tcl`` with ``clock_tree.tcl``) and the final report hooks (``final_pre.tcl``, ``final_post.tcl``) follow these. The sign-off runs of both levels, from the run of ``make signoff`` at ``9ed57e7``, are in ``runs/third_pass.rst``, section Clean run.

@@ -157,3 +157,43 @@ One row per run that decided something, failed ones included. Slack figures are 
      - n/a
      - n/a
      - ``second_pass.rst``
+   * - lane, drop margin
+     - ``1b8f01f``
+     - power and drop at ``u_lane_0``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 15,369
+     - ``third_pass.rst``
+   * - lane, ``make signoff`` from an empty build folder
+     - ``9ed57e7``
+     - whole sign-off: SIGNOFF PASS (28 checks); drop passes at all eight placements
+     - +45.3 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 15,369
+     - ``third_pass.rst``, ``ir_placements.rst``
+   * - top, ``make signoff`` from an empty build folder
+     - ``9ed57e7``
+     - whole sign-off: SIGNOFF OPEN, 28 checks pass, drc open (M4.W.3 over the lanes' SRAMs, pending row)
+     - +141.8 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 40,084 (M4.W.3)
+     - 3,304 + 8 lanes
+     - ``third_pass.rst``, ``ir_placements.rst``
+   * - flat cluster, ``make signoff`` from an empty build folder
+     - ``9ed57e7``
+     - flat timing and clock checks, both modes at SS and FF
+     - +45.1 (flat)
+     - 0
+     - +3.1 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - ``third_pass.rst``

@@ -96,3 +96,156 @@ Where requests meet
      - a buffer counted empty while its output register holds a beat: ``cost is at block 4 beat 0 while stalled lvl is at block 2 beat 15``
 
 The ``directed`` run checks DC eligibility in lane 0 only. The other lanes meet such candidates only in the ``lanes`` run, where the random timing places them.
+
+Clean run
+---------
+
+``make signoff`` ran whole from an empty build folder at commit ``9ed57e7``, on 8 threads (``SIGNOFF_CORES=8``) with ``SIGNOFF_RECORD=1``. It took 11,815 s (3 h 17 min). 18 of its 20 steps passed. Two earlier attempts did not finish: the first, at ``15b7ff9``, stopped on a race between two make jobs that both built the lane's views (fixed in ``33e83ee``), and the second, at ``33e83ee``, passed the lane and was cut off by the loss of its machine during the top's DRC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Result
+   * - lane and top netlists, lane views
+     - 210
+     - PASS
+   * - top to GDS
+     - 161
+     - PASS
+   * - bump sources and lane feeds against the committed files
+     - 4
+     - PASS
+   * - lane, whole sign-off
+     - 2,025
+     - PASS, SIGNOFF PASS (28 checks pass; frozen, antenna, rebuilt, levels, faults and record N/A)
+   * - lane drop at the eight placements, beside the two whole runs
+     - 2,760
+     - PASS
+   * - top, whole sign-off
+     - 8,551
+     - FAIL, SIGNOFF OPEN: 28 checks pass, drc open (its pending row), frozen, antenna, rebuilt, faults and record N/A
+   * - top DRC markers over the SRAMs (``make check-drc-macros``)
+     -
+     - PASS, all 40,084 M4.W.3 markers over the 56 SRAMs
+   * - SLVT share, lane and top
+     -
+     - PASS, 3,328 of 83,765 cells (4.0%) and 1,501 of 26,823 (5.6%)
+   * - routed lane utilization
+     -
+     - PASS, 54.24%
+   * - lane timing views
+     -
+     - PASS, clock to output 350.3, 261.1 and 209.5 ps at SS, TT and FF
+   * - bump map and lane feed checks with their fault runs
+     -
+     - FAIL, the bump map's fault run passed (next section)
+   * - four-state reset, RTL and routed netlists
+     -
+     - PASS
+   * - scan shift, lane and top netlists
+     -
+     - PASS, lane chains of 4,241 and 4,242 flops with no wrong bit in 4,498 shifts, top 20 chains with no wrong bit in 8,740 shifts
+   * - flat timing
+     - 571
+     - PASS
+   * - flat clock
+     - 150
+     - PASS
+   * - hand-off views
+     - 88
+     - PASS
+   * - drop reports
+     -
+     - PASS
+
+The top's DRC took most of its run: the deck ran on 643 of the die's 3,213 windows of 10 um. Every marker beyond the stock blocks' rules is of M4.W.3 and lies over an SRAM inside a lane, as before. The row stays in ``signoff/pending`` as a fault of the sign-off command.
+
+The sign-off reports of the two levels read::
+
+    rdo_lane     slack  setup  +0.0453 ns  u_secondary.p2_weight[1][3] -> u_secondary.p3_product[1][22]
+    rdo_lane     slack  hold   +0.0069 ns  u_quant.u_precompute.out_weighted[130] -> u_quant.g_rate[12].value[26] (SI)
+    rdo_lane     ir     VDD 0.27317 % at clkbuf_sram_u_inv_tile_1 (128.574, 59.67), VSS 0.29619 % at _084130_ (15.795, 41.04)
+    rdo_cluster  slack  setup  +0.1418 ns  rec_ready -> u_collect.rec_rd[0]
+    rdo_cluster  slack  hold   +0.0068 ns  u_dispatch.beat_q[0] -> u_dispatch.tag[1] (SI)
+    rdo_cluster  ir     VDD 1.6452 % at u_lane_6 (390.562, 122.04), VSS 1.7244 % at u_lane_1 (233.714, 385.56)
+    rdo_cluster  drc    rule/M4.W.3 40,084 markers; the deck ran on 643 of the die's 3,213 windows
+
+These lines give the figures of the runs' ``report.json`` in one line each. The top's hold at SS is +29.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second pass (``5008684``, grid of ``8e71b77`` for the top's drop)
+     - Clean run (``9ed57e7``)
+   * - lane setup, hold
+     - +43.9 ps, +6.3 ps
+     - +45.3 ps, +6.9 ps
+   * - lane drop, worst rail
+     - 0.4716% (VSS)
+     - 0.2962% (VSS), 0.3702% at 1.25 times the power
+   * - lane routed utilization
+     - 54.47%
+     - 54.24%
+   * - top setup, hold
+     - +191.7 ps, +7.4 ps
+     - +141.8 ps, +6.8 ps
+   * - top drop, worst rail
+     - 2.384% in the whole run, 1.730% in a run of power and drop alone
+     - 1.724% (VSS) in the whole run, 2.156% at 1.25 times the power
+   * - top DRC, M4.W.3 markers
+     - 40,877
+     - 40,084
+   * - power, cluster and lane
+     - 457.7 mW, 56.11 mW
+     - 456.2 mW, 55.93 mW
+   * - flat setup, hold (``func``)
+     - +43.2 ps, +3.3 ps
+     - +45.1 ps, +3.1 ps
+   * - clock insertion, skew
+     - 493.0 ps, 85.2 ps
+     - 490.2 ps, 81.4 ps
+
+Flat timing and clock
+---------------------
+
+``make flat-timing`` links both levels' routed netlists, reads each lane's parasitics at its instance and times the cluster in both modes. Every figure passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Hold path
+   * - ``func``, SS
+     - +45.14 ps
+     - +19.19 ps
+     -
+   * - ``func``, FF
+     - +365.17 ps
+     - +3.13 ps
+     - ``u_cost.square[1][1]`` to ``u_cost.pair_sum[1]``, the same in all eight lanes
+   * - ``shift``, SS
+     - +4,864.10 ps
+     - +20.43 ps
+     -
+   * - ``shift``, FF
+     - +5,124.08 ps
+     - +4.26 ps
+     - ``u_lane_*/u_inv_tile_0.u_macro/wdata_in[17]``
+   * - ``cfg_clk``, FF
+     -
+     - +9.84 ps
+     - ``u_regs.cfg_rdata``
+
+The thinnest hold, +3.13 ps, is a lane path. The lane's own run puts that path above its worst of +6.89 ps, and the flat run, which reaches the lane's flops through the top's tree, puts it at least 3.8 ps lower. We did not trace the difference further. Both figures pass.
+
+``make flat-clock`` reaches the latest of the 142,391 flop and macro clock pins at 490.2 ps at SS with derates (the clock pin of ``u_lane_7/u_inv_tile_1``) and the earliest at 395.4 ps (``u_scoreboard``), a skew of 81.4 ps against the specification's 100 ps.
+
+Bump map fault run
+------------------
+
+The power scripts step failed because the fault run of ``scripts/bump_map.py`` passed. The fault moved every M9 strap 2.5 um east. Since the top grid went to VDD and VSS pairs every 5 um, a pad of 16 um still covers three straps of each net after that shift, so the check was right to pass it. The fault now removes every M9 strap east of x = 300 um (``db1b12f``). On the clean build's DEF the check then fails with 70 bare pads and exit code 1, and its normal run writes the same bump map as before.
