@@ -47,8 +47,8 @@ Each survivor of the second pass was applied by hand to a copy of the RTL (a clu
      - Change
      - Now
    * - cluster 12
-     - DC-only eligibility of ``u_lane_0`` (``rdo_quant_trellis.sv:204``)
-     - caught by ``directed``, which sends each DC block into an empty cluster so that lane 0 scores candidates 1 to 3. Before, the lane that got them followed the random waits, and the fault passed at Verilator seeds 2, 8, 11 and 12
+     - ``pre_n != 6'd0`` taken as true in option 4 of the trellis of ``u_lane_0`` (``rdo_quant_trellis.sv:204``)
+     - equivalent (argument in ``tests/README.rst``). Option 4 leads from state 2 to state 1, and a path reaches state 2 only through an odd level beyond position 0, which has already set the flag. Every cluster run passes with it at seed 1, and ``directed`` at seeds 1 to 12. With the same fault in option 1 or option 8 of lane 0 instead, ``directed`` fails at each of those seeds, so its DC blocks do reach lane 0's MTS candidates
    * - cluster 14
      - result RAM enable held on
      - miss: extra reads only, no port changes
