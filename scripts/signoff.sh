@@ -43,16 +43,17 @@ step main build_top make top
 step main supply_sources make check-bump-sources check-lane-feeds
 
 # LANE
-# The drop at the eight placements runs beside the lane's and the top's
-# whole runs. The top's levels check reads the lane's whole run, so the top
-# starts once the lane has passed.
+# The drop at the eight placements runs beside the lane's whole run. The
+# top waits for both: its levels check reads the lane's whole run, and its
+# mutant proofs take about 33 GB, which the drop runs beside them can push
+# past the machine's memory.
 step lane_ir lane_ir make -j 4 lane-ir SIGNOFF_JOBS=2 &
 lane_ir_pid=$!
 step main signoff_rdo_lane signed_off "$logs/signoff_rdo_lane.log" signoff/rdo_lane.toml
+wait $lane_ir_pid
 
 # TOP
 step main signoff_rdo_cluster signed_off "$logs/signoff_rdo_cluster.log" signoff/rdo_cluster.toml
-wait $lane_ir_pid
 
 # OWN CHECKS
 lane_def=build/lane/orfs/results/asap7/rdo_lane/base/6_final.def
