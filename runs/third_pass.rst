@@ -162,17 +162,19 @@ Clean run
 
 The top's DRC took most of its run: the deck ran on 643 of the die's 3,213 windows of 10 um. Every marker beyond the stock blocks' rules is of M4.W.3 and lies over an SRAM inside a lane, as before. The row stays in ``signoff/pending`` as a fault of the sign-off command.
 
-The sign-off reports of the two levels read::
+The runs' worst items, as the sign-off reports give them (copied from the release runs of section Release 1.0, whose figures are the same to the last digit)::
 
-    rdo_lane     slack  setup  +0.0453 ns  u_secondary.p2_weight[1][3] -> u_secondary.p3_product[1][22]
-    rdo_lane     slack  hold   +0.0069 ns  u_quant.u_precompute.out_weighted[130] -> u_quant.g_rate[12].value[26] (SI)
-    rdo_lane     ir     VDD 0.27317 % at clkbuf_sram_u_inv_tile_1 (128.574, 59.67), VSS 0.29619 % at _084130_ (15.795, 41.04)
-    rdo_cluster  slack  setup  +0.1418 ns  rec_ready -> u_collect.rec_rd[0]
-    rdo_cluster  slack  hold   +0.0068 ns  u_dispatch.beat_q[0] -> u_dispatch.tag[1] (SI)
-    rdo_cluster  ir     VDD 1.6452 % at u_lane_6 (390.562, 122.04), VSS 1.7244 % at u_lane_1 (233.714, 385.56)
-    rdo_cluster  drc    rule/M4.W.3 40,084 markers; the deck ran on 643 of the die's 3,213 windows
-
-These lines give the figures of the runs' ``report.json`` in one line each. The top's hold at SS is +29.4 ps.
+    rdo_lane     setup/func/SS  0.045345 ns (at least 0), u_secondary.p2_weight[1][3]$_DFFE_PP_/QN to u_secondary.p3_product[1][22]$_DFFE_PP_/D
+    rdo_lane     hold/func/FF   0.00689 ns (at least 0), u_quant.u_precompute.out_weighted[130]$_DFF_P_/QN to u_quant.g_rate[12].value[26]$_DFFE_PP_/SI
+    rdo_lane     drop/VDD       0.27317 % (at most 0.5), 1.72 mV at clkbuf_sram_u_inv_tile_1 (128.574, 59.67)
+    rdo_lane     drop/VSS       0.29619 % (at most 0.5), 1.87 mV at _084130_ (15.795, 41.04)
+    rdo_cluster  setup/func/SS  0.14185 ns (at least 0), rec_ready to u_collect.rec_rd[0]$_DFFE_PP_/D
+    rdo_cluster  hold/func/SS   0.029396 ns (at least 0), u_collect.rec_data[28]$_DFFE_PP_/QN to u_collect.rec_data[26]$_DFFE_PP_/SI
+    rdo_cluster  hold/func/FF   0.006832 ns (at least 0), u_dispatch.beat_q[0]$_DFF_P_/QN to u_dispatch.tag[1]$_DFFE_PP_/SI
+    rdo_cluster  drop/VDD       1.6452 % (at most 1.9), 10.4 mV at u_lane_6 (390.562, 122.04)
+    rdo_cluster  drop/VSS       1.7244 % (at most 1.9), 10.9 mV at u_lane_1 (233.714, 385.56)
+    rdo_cluster  rule/M4.W.3    40084 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (79.19, 206.93) in rdo_cluster, ...
+    rdo_cluster  note           the deck ran on 643 of the die's 3213 windows; --seed draws others
 
 .. list-table::
    :header-rows: 1
