@@ -289,7 +289,7 @@ Lane feed points
 
 ``scripts/lane_feeds.py`` takes the V7 vias where the cluster's M8 straps land on a lane's M7 straps, moves them into the lane's own frame (undoing R0 or MX) and checks each against the lane's M7 pins. These are the feed points of the lane's own drop analysis at that placement. The script also lists the bumps over the lane in the lane's frame, and fails when a lane gets no feed on a net.
 
-Each lane gets 1,196 feeds on one net and 1,144 on the other (*run*), the upper row with more on VDD and the lower row with more on VSS, since MX reverses the order of each M8 pair. The feed points form two sets, one for each row. The bump array lies differently over every column (the first bump stands 7.152, 1.200, 45.248 and 39.296 um from the lane's west edge in columns 0 to 3), and its net swaps from one column to the next and between the rows. The lane's drop is therefore analysed at all eight placements.
+Each lane gets 1,196 feeds on each net (*run*, ``signoff/lane_feeds``). The feed points form two sets, one for each row, because the lower row is placed MX. The bump array lies differently over every column (the first bump stands 7.152, 1.200, 45.248 and 39.296 um from the lane's west edge in columns 0 to 3), and its net swaps from one column to the next and between the rows. The lane's drop is therefore analysed at all eight placements.
 
 Flow
 ----

@@ -197,3 +197,23 @@ One row per run that decided something, failed ones included. Slack figures are 
      - n/a
      - n/a
      - ``third_pass.rst``
+   * - lane, release 1.0 (``--release``)
+     - ``db1b12f``
+     - whole sign-off with the release bars: SIGNOFF PASS (29 checks)
+     - +45.3 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 15,369
+     - ``third_pass.rst``, ``ir_placements.rst``
+   * - top, release 1.0 (``--release``)
+     - ``db1b12f``
+     - whole sign-off with the release bars: SIGNOFF FAIL, 29 checks pass, drc fails (its pending row)
+     - +141.8 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 40,084 (M4.W.3)
+     - 3,304 + 8 lanes
+     - ``third_pass.rst``, ``ir_placements.rst``

@@ -251,3 +251,56 @@ Bump map fault run
 ------------------
 
 The power scripts step failed because the fault run of ``scripts/bump_map.py`` passed. The fault moved every M9 strap 2.5 um east. Since the top grid went to VDD and VSS pairs every 5 um, a pad of 16 um still covers three straps of each net after that shift, so the check was right to pass it. The fault now removes every M9 strap east of x = 300 um (``db1b12f``). On the clean build's DEF the check then fails with 70 bare pads and exit code 1, and its normal run writes the same bump map as before.
+
+Release 1.0
+-----------
+
+Release 1.0 was built from a fresh clone of commit ``db1b12f`` in an empty build folder, on a new machine. ``make lane-views synth-top`` and ``make top`` built both levels in 4.5 minutes, and the sign-off command was then run with ``--release`` at each level. A release run takes the pending list as failures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Time
+     - Verdict
+   * - ``rdo_lane``
+     - ``signoff run signoff/rdo_lane.toml --release -j 7``
+     - 1,623 s
+     - SIGNOFF PASS, 29 passed; frozen, antenna, rebuilt, levels and faults not applicable
+   * - ``rdo_cluster``
+     - ``signoff run signoff/rdo_cluster.toml --release -j 10``
+     - 4,204 s
+     - SIGNOFF FAIL, 29 passed; failed: drc (the pending row); frozen, antenna, rebuilt and faults not applicable
+
+The cluster's only failure is its DRC row, which stays open as a fault of the sign-off command. Every figure of both runs equals the clean run's, so the targets table of ``README.rst`` holds for the release. The lane's release run had also passed on commit ``9ed57e7`` in the third pass. A release run of the cluster on ``673c37f`` was cut off with its machine.
+
+The first release run of the cluster on this build was killed by the kernel's out-of-memory handler 4.5 minutes in. Its two mutant proofs held 17 and 16 GB and the sign-off process 11.5 GB, while the lane's drop runs took the rest of the 47 GB. It was started again alone, and the drop runs followed once its mutant check had ended. ``make signoff`` now waits for the drop runs before it starts the top (``e3e75ce``).
+
+The DRC row was tried again in this run with the same command version. It gave the same 40,084 markers of M4.W.3 on the same 643 windows, and ``make check-drc-macros`` placed every one over the 56 SRAMs::
+
+    FAIL  drc          3 of 4 items passed, 3921 s
+            fail rule/M4.W.3: 40084 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (79.19, 206.93) in rdo_cluster, ...
+            note: the deck ran on 643 of the die's 3213 windows; --seed draws others
+            note: 1330148 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  drc_macros: all 40084 markers of M4.W.3 lie over the 56 SRAMs inside the lanes
+
+The project's checks then ran on the release build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lane drop at the eight placements (``make lane-ir``)
+     - PASS at every placement (``ir_placements.rst``)
+   * - bump map and lane feeds with their fault runs (``make check-power-scripts``)
+     - PASS, the fault run fails on 70 bare pads as it must
+   * - drop reports (``make ir-reports``)
+     - PASS
+   * - DRC markers over the SRAMs (``make check-drc-macros``)
+     - PASS, and its fault run with a marker in the spine fails as it must
+   * - hand-off views (``make views``)
+     - PASS, both levels complete
+
+The views are those of the release. The cluster's abstract is 623.808 x 507.6 um with 357 signal pins and 2 supply pins, and its GDS holds the lane's cell with the same 785,133 shapes and 1,075,205 instances as the lane's own GDS. The cluster's Liberty gives a clock-to-output delay of 561.0, 421.0 and 343.2 ps and a clock insertion of 299.1, 237.1 and 203.0 ps at SS, TT and FF.
