@@ -287,7 +287,7 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF. 
 Open items
 ----------
 
-The cluster is not signed off. In the clean run the lane's sign-off ended SIGNOFF PASS and the top's ended SIGNOFF OPEN, with 28 checks passed and only its ``drc`` row open. ``signoff/pending`` lists that row as a fault of the sign-off command.
+The cluster is not signed off. In the clean run the lane's sign-off ended SIGNOFF PASS and the top's ended SIGNOFF OPEN, with 28 checks passed and only its ``drc`` row open. ``signoff/pending`` lists that row as a fault of the sign-off command. Release 1.0 comes from the routed databases built at commit ``db1b12f``, whose release runs end SIGNOFF PASS for the lane and SIGNOFF FAIL for the cluster, on that row alone (``runs/third_pass.rst``, section Release 1.0).
 
 The top's DRC fails on M4.W.3 with 40,084 markers, every one over one of the 56 SRAMs inside the lanes. The deck ran on 643 of the die's 3,213 windows. It reads the lanes' GDS without the SRAMs' LEF pins, so the vias onto the SRAMs' M4 supply bars stand alone. ``make check-drc-macros`` confirms that every marker lies over an SRAM, and the lane's own DRC has none. Real SRAM layouts carry the bars under these vias.
 

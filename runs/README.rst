@@ -217,3 +217,13 @@ One row per run that decided something, failed ones included. Slack figures are 
      - 40,084 (M4.W.3)
      - 3,304 + 8 lanes
      - ``third_pass.rst``, ``ir_placements.rst``
+   * - CI, ``.ci/run`` on a fresh clone
+     - ``1dedd9a``
+     - lock, design, bench, coverage and mutants at both levels; lane to global placement with its checks; equivalence; reset; early sign-off: 10 of 10 steps pass in 913 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``third_pass.rst``

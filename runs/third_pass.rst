@@ -1,7 +1,7 @@
-Third pass: lane drop margin, better tests and the clean run
-===========================================================
+Third pass: lane drop margin, better tests, the clean run and release 1.0
+=========================================================================
 
-This pass widened the lane's drop margin, answered the mutants that survived the second pass, ran the independent CI and sign-off steps side by side and then ran ``make signoff`` whole from a clean checkout. The sign-off command was version 1.6d.
+This pass widened the lane's drop margin, answered the mutants that survived the second pass, ran the independent CI and sign-off steps side by side, ran ``make signoff`` whole from a clean checkout, and released version 1.0. The sign-off command was version 1.6d.
 
 Lane drop margin
 ----------------
@@ -33,7 +33,7 @@ The worst VSS point is now beside the forward tile RAMs on the west edge, at 1.8
 CI time
 -------
 
-``scripts/ci.sh`` now runs the cluster's sign-off checks (lock, design, bench, coverage and mutants) on eight threads in one stream, and every other step in a second stream beside it. From an empty build folder on commit ``15b7ff9`` it passed all ten steps in 1,034 s (17 minutes), against 35 minutes when the steps ran one after another. The cluster's stream set the time. The lane's stream took 872 s.
+``scripts/ci.sh`` now runs the cluster's sign-off checks (lock, design, bench, coverage and mutants) on eight threads in one stream, and every other step in a second stream beside it. From an empty build folder on commit ``15b7ff9`` it passed all ten steps in 1,034 s (17 minutes), against 35 minutes when the steps ran one after another. The cluster's stream set the time. The lane's stream took 872 s. At the end of the pass, ``.ci/run`` on a fresh clone of ``1dedd9a`` with an empty ``HOME`` passed all ten steps in 913 s. The cluster's stream again set the time, and the lane's steps took 729 s together.
 
 Surviving mutants
 -----------------
@@ -302,5 +302,7 @@ The project's checks then ran on the release build:
      - PASS, and its fault run with a marker in the spine fails as it must
    * - hand-off views (``make views``)
      - PASS, both levels complete
+
+The cluster's mutant check in the release run passed its bars with a note: the sign-off command did not try the survivors for equivalence, because its prover was stopped by the out-of-memory handler at 18 GB while its other analysis held 17 GB. The same check in the CI run at ``1dedd9a`` tried them and proved none equivalent. Survivors 12, 103 and 107 are equivalent by the arguments in ``tests/README.rst``, which no prover has confirmed.
 
 The views are those of the release. The cluster's abstract is 623.808 x 507.6 um with 357 signal pins and 2 supply pins, and its GDS holds the lane's cell with the same 785,133 shapes and 1,075,205 instances as the lane's own GDS. The cluster's Liberty gives a clock-to-output delay of 561.0, 421.0 and 343.2 ps and a clock insertion of 299.1, 237.1 and 203.0 ps at SS, TT and FF.
