@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by reviewers who had no part in it. A second set of cases (S1 to S4) came from a later reading of the plan and the requirements. Each finding below changed the specification as stated, and each has a test or run that covers it. The last column gives the state of that test at the commit that last touched this file. The states come from the run of ``make signoff`` from a clean checkout of commit ``9ed57e7`` (``runs/third_pass.rst``, section Clean run), and the benches' states from that run's bench, coverage and gate-level checks of both levels.
+The plan was reviewed against the requirements before design work started. A second set of cases (S1 to S4) came from a later reading of the plan and the requirements. Each finding below changed the specification as stated, and each has a test or run that covers it. The last column gives the state of that test at the commit that last touched this file. The states come from the run of ``make signoff`` from a clean checkout of commit ``9ed57e7`` (``runs/third_pass.rst``, section Clean run), and the benches' states from that run's bench, coverage and gate-level checks of both levels.
 
 .. list-table::
    :header-rows: 1
