@@ -243,7 +243,14 @@ Flat timing and clock
      - +9.84 ps
      - ``u_regs.cfg_rdata``
 
-The thinnest hold, +3.13 ps, is a lane path. The lane's own run puts that path above its worst of +6.89 ps, and the flat run, which reaches the lane's flops through the top's tree, puts it at least 3.8 ps lower. We did not trace the difference further. Both figures pass.
+The thinnest hold, +3.13 ps, is a lane path, and the lane's own sign-off timing gives the same path +19.5 ps. We traced it in ``u_lane_0`` on the release build, with a full report from each timer at FF. Both put the launch and capture flops behind the same lane buffer ``clkbuf_5_14__f_clk``, and the clock and data slews and loads agree within 1 ps and 0.01 fF. The difference lies in one arc, the full adder ``_089301_`` (``FAx1_ASAP7_75t_SL``) from A rising to SN falling, at 21.2 ps of input slew and 0.82 fF::
+
+    sign-off timer, lane alone   0.0211  0.0002  0.1687 ^ _089301_/A
+                                 0.0117  0.0075  0.1761 v _089301_/SN
+    flat timer                    21.18    0.19  300.71 ^ u_lane_0/_089301_/A
+                                   9.49   -8.73  291.98 v u_lane_0/_089301_/SN
+
+The kit's table for that arc (negative unate, B and CI low) gives 7.9 ps at this slew and load, and no table of the pin gives less than 7 ps there. The flat timer's -8.7 ps is therefore 16.2 ps short, which is the whole difference between +19.5 and +3.13 ps. The flat figure is pessimistic on this path and passes all the same. We have not checked how many other arcs the flat timer shortens this way. On a setup path such an arc would be optimistic. The flat setup figure (+45.14 ps) lies within 0.2 ps of the lane's sign-off figure (+45.3 ps), but we did not check that both name the same path.
 
 ``make flat-clock`` reaches the latest of the 142,391 flop and macro clock pins at 490.2 ps at SS with derates (the clock pin of ``u_lane_7/u_inv_tile_1``) and the earliest at 395.4 ps (``u_scoreboard``), a skew of 81.4 ps against the specification's 100 ps.
 

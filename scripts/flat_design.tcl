@@ -64,7 +64,8 @@ proc flat_read {check corner mode} {
 
     # NETLISTS
     # openroad links only against a technology and then flattens the
-    # lanes away, so the script runs in sta or in the router's timer.
+    # lanes away, so the script runs in the router's timer. sta 3.1.0 stops at
+    # get_nets -of_objects on a port (ANNOTATION below).
     foreach netlist $netlists {
         read_verilog $netlist
     }
