@@ -164,7 +164,7 @@ In the clean run of commit ``9ed57e7``:
      - the same, 142,391 clock pins
      - PASS, insertion 490.2 ps, skew 81.4 ps
 
-The thinnest flat hold (+3.13 ps) is set in every lane by ``u_cost.square[1][1]`` to ``u_cost.pair_sum[1]``, a path that the lane's own run puts above its worst of +6.89 ps.
+The thinnest flat hold (+3.13 ps) is set in every lane by ``u_cost.square[1][1]`` to ``u_cost.pair_sum[1]``, a path that the lane's own sign-off timing puts at +19.5 ps. The difference is one full-adder arc to which the flat timer gives a negative delay, so the flat figure is pessimistic there (``runs/third_pass.rst``, section Flat timing and clock).
 
 The flat timing check first failed on the build of ``5008684``, since it counted the reserved inputs ``res_data[63:48]``, which no pin reads, as drivers without parasitics. Such ports now pass like an unused SRAM output. In the clean run the flat scripts read the outputs of both levels' whole sign-off runs.
 
