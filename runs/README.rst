@@ -227,3 +227,13 @@ One row per run that decided something, failed ones included. Slack figures are 
      - n/a
      - n/a
      - ``third_pass.rst``
+   * - lane and top, second ``make signoff`` from an empty build folder
+     - ``58c847d``
+     - lane SIGNOFF PASS (29 checks), top SIGNOFF OPEN (29 checks pass, drc open), project checks all pass; 19 of 20 steps in 6,477 s
+     - +45.3 / +141.8 (sign-off)
+     - 0
+     - +6.9 / +6.8 (sign-off)
+     - 0
+     - 0 / 40,084 (M4.W.3)
+     - 15,369 / 3,304 + 8 lanes
+     - ``third_pass.rst``

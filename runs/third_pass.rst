@@ -313,3 +313,19 @@ The project's checks then ran on the release build:
 The cluster's mutant check in the release run passed its bars with a note: the sign-off command did not try the survivors for equivalence, because its prover was stopped by the out-of-memory handler at 18 GB while its other analysis held 17 GB. The same check in the CI run at ``1dedd9a`` tried them and proved none equivalent. Survivors 12, 103 and 107 are equivalent by the arguments in ``tests/README.rst``, which no prover has confirmed.
 
 The views are those of the release. The cluster's abstract is 623.808 x 507.6 um with 357 signal pins and 2 supply pins, and its GDS holds the lane's cell with the same 785,133 shapes and 1,075,205 instances as the lane's own GDS. The cluster's Liberty gives a clock-to-output delay of 561.0, 421.0 and 343.2 ps and a clock insertion of 299.1, 237.1 and 203.0 ps at SS, TT and FF.
+
+Second clean run
+----------------
+
+``make signoff`` ran whole once more from an empty build folder, on a fresh clone of ``58c847d`` (8 threads, without ``SIGNOFF_RECORD``), to run the new order of its steps. It took 6,477 s (1 h 48 min), and 19 of its 20 steps passed. The one failure is the cluster's sign-off, which ends SIGNOFF OPEN and which the script counts as a failure because only PASS is signed off::
+
+    PASS  signoff_rdo_lane (1338 s)
+    PASS  lane_ir (1684 s)
+    FAIL  signoff_rdo_cluster (4178 s)
+          SIGNOFF OPEN rdo_cluster (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults
+    PASS  power_scripts (4 s)
+    PASS  flat_timing (261 s)
+    PASS  flat_clock (73 s)
+    19 passed, 1 failed in 6477 s
+
+The lane's run ended SIGNOFF PASS (29 passed). Its record check and the cluster's compared every figure with ``runs/signoff.csv`` and passed, and the flat timing, the clock check, the SLVT shares, the utilization and the drop reports repeat the figures above to the last digit. The bump map's new fault run failed as it must, so the power scripts step passed. The top's run took half the time of the first clean run, with no drop runs beside it. Its mutant prover was stopped by the out-of-memory handler again, with the top's run alone on the machine, so a sign-off run of the cluster at 8 threads does not get its survivors tried for equivalence on a 47 GB machine.
