@@ -282,7 +282,7 @@ Release 1.0 was built from a fresh clone of commit ``db1b12f`` in an empty build
 
 The cluster's only failure is its DRC row, which stays open as a fault of the sign-off command. Every figure of both runs equals the clean run's, so the targets table of ``README.rst`` holds for the release. The lane's release run had also passed on commit ``9ed57e7`` in the third pass. A release run of the cluster on ``673c37f`` was cut off with its machine.
 
-The first release run of the cluster on this build was killed by the kernel's out-of-memory handler 4.5 minutes in. Its two mutant proofs held 17 and 16 GB and the sign-off process 11.5 GB, while the lane's drop runs took the rest of the 47 GB. It was started again alone, and the drop runs followed once its mutant check had ended. ``make signoff`` now waits for the drop runs before it starts the top (``e3e75ce``). That order has not yet been run whole.
+The first release run of the cluster on this build was killed by the kernel's out-of-memory handler 4.5 minutes in. Its two mutant proofs held 17 and 16 GB and the sign-off process 11.5 GB, while the lane's drop runs took the rest of the 47 GB. It was started again alone, and the drop runs followed once its mutant check had ended. ``make signoff`` now waits for the drop runs before it starts the top (``e3e75ce``). That order was run whole at ``58c847d`` (section Second clean run).
 
 The DRC row was tried again in this run with the same command version. It gave the same 40,084 markers of M4.W.3 on the same 643 windows, and ``make check-drc-macros`` placed every one over the 56 SRAMs::
 
