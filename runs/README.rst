@@ -3,6 +3,8 @@ Runs
 
 One row per run that decided something, failed ones included. Slack figures are in ps at the SS corner for setup and the FF corner for hold, from the sign-off timer where the source says so and from the flow's own final report otherwise. Area is the synthesized cell area plus macros. Each run's record is the ``.rst`` file named in the last column.
 
+Release 1.0 is the build of commit ``db1b12f``, with its records complete at ``ab0dd96``. It is rebuilt by ``git checkout db1b12f`` and ``make signoff`` in an empty build folder.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 10 14 7 7 7 7 6 9 21

@@ -264,6 +264,8 @@ Release 1.0
 
 Release 1.0 was built from a fresh clone of commit ``db1b12f`` in an empty build folder, on a new machine. ``make lane-views synth-top`` and ``make top`` built both levels in 4.5 minutes, and the sign-off command was then run with ``--release`` at each level. A release run takes the pending list as failures.
 
+Release 1.0 is named by its commits: the build is ``db1b12f`` and the records are complete at ``ab0dd96``, whose later changes touch only documents, records and the order of the steps in ``make signoff``. It is rebuilt by ``git checkout db1b12f`` followed by ``make signoff`` in an empty build folder. No document relies on a tag.
+
 .. list-table::
    :header-rows: 1
 
