@@ -143,6 +143,43 @@ Resets
 Scan
    The design has full scan with synchronous resets, since ASAP7's scan flops have no asynchronous reset. Only the reset synchronizers are outside the chains. Each lane has four chains. The top joins each lane's chains with those of its column partner, so ``scan_in[4c+k]`` enters chain ``k`` of ``u_lane_c`` and leaves from chain ``k`` of ``u_lane_{c+4}`` on ``scan_out[4c+k]`` (``c`` = 0 to 3). The top keeps its own ``clk`` flops in the chains of ``scan_in[16]`` to ``scan_in[18]`` and its ``cfg_clk`` flops in the chain of ``scan_in[19]``. Clock gates take ``scan_en`` as their test enable.
 
+Folded units
+------------
+
+Release 1.0 gave every unit enough operators to finish a candidate well inside its 256 cycles, and several units idle most of the time (``runs/area_recovery.rst``, Unit table). Release 1.1 folds the units whose operators are used least, so that the same arithmetic runs on fewer operators over more cycles. The function, the reference model and the 8x8 rate do not change, and no unit that is busy in every cycle at the 8x8 or 4x4 rate is folded: the four engines and the trellis stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0
+     - Release 1.1
+     - Latency added
+   * - ``rdo_quant_precompute``
+     - one coefficient a cycle, eight stages, used at most every second cycle
+     - one coefficient every second cycle, each stage's operators shared by the two halves of a coefficient
+     - a few cycles, the same for every candidate
+   * - inverse LFNST in ``rdo_inv_path``
+     - eight outputs a cycle, 48 cycles per LFNST 8x8 candidate, 16 per 4x4
+     - four outputs a cycle, 96 and 32 cycles
+     - 48 cycles for every 8x8 candidate (``FILL_DELAY``), 16 for an LFNST 4x4 candidate
+   * - SSE in ``rdo_cost``
+     - two samples a cycle
+     - one sample a cycle, 64 cycles per 8x8 candidate and 16 per 4x4
+     - up to 32 cycles per 8x8 candidate
+   * - ``rdo_fwd_secondary``, only if the three folds above fall short of the area target
+     - four products a cycle
+     - two products a cycle, 192 cycles per LFNST 8x8 candidate and 64 per LFNST 4x4
+     - up to 96 cycles for every 8x8 candidate (``FINAL_DELAY``)
+
+Every 8x8 candidate is delayed by the same number of cycles in each folded unit, whether it uses the LFNST or not, because the engines behind a unit have no spare cycle at 256 cycles a candidate and a candidate that came later than the one before would delay every later report.
+
+Rings
+   The folds lengthen only the time that a residual copy spends in ``u_inv_tile_1``, since the copy is made once the forward column pass has finished. That time was about 450 cycles for an 8x8 candidate. With all four folds it grows to at most about 630 cycles, so at one candidate per 256 cycles at most three 8x8 copies (48 words) are held at once, against the ring's 64 words. A 4x4 copy takes 4 words and leaves the ring sooner than an 8x8 one, so any mix of 4x4 and 8x8 candidates needs fewer words than the same number of 8x8 candidates. ``u_fwd_tile_0`` is unchanged.
+
+4x4 rate
+   The precompute, inverse LFNST and SSE folds leave a 4x4 candidate within 32 cycles of each unit, so the 4x4 rate stays as in release 1.0. The forward LFNST fold would take 64 cycles for an LFNST 4x4 candidate. A 4x4 block has two LFNST candidates among its seven, and dispatch alone spaces 4x4 blocks 35 cycles apart, so eight lanes spread those two candidates over four lanes per 64 cycles at most. A stream of 4x4 blocks at 1080p60 needs 7.78 M blocks a second, 103 cycles a block at 800 MHz, which that leaves well met. The fold is made only with a new test that measures it.
+
 Size
 ----
 
