@@ -146,7 +146,9 @@ Scan
 Folded units
 ------------
 
-Release 1.0 gave every unit enough operators to finish a candidate well inside its 256 cycles, and several units idle most of the time (``runs/area_recovery.rst``, Unit table). Release 1.1 folds the units whose operators are used least, so that the same arithmetic runs on fewer operators over more cycles. The function, the reference model and the 8x8 rate do not change, and no unit that is busy in every cycle at the 8x8 or 4x4 rate is folded: the four engines and the trellis stay as they are.
+Release 1.0 gave every unit enough operators to finish a candidate well inside its 256 cycles, and several units idle most of the time (``runs/area_recovery.rst``, Unit table). Release 1.1 folds the units whose operators are used least, so that the same arithmetic runs on fewer operators over more cycles. The function, the reference model and the 8x8 rate do not change. The four engines and the trellis are busy in every cycle at the 8x8 or the 4x4 rate and stay as they are, and so does the forward LFNST, which is busy in every cycle of an LFNST 4x4 candidate.
+
+The target is a standard-cell area of at most 9,910 um2 at the lane's floorplan step (the ``Lane core: cells`` line of the floorplan log), 10% below release 1.0's 11,012 um2, at ``MAC_COLUMNS = 2``.
 
 .. list-table::
    :header-rows: 1
@@ -157,28 +159,27 @@ Release 1.0 gave every unit enough operators to finish a candidate well inside i
      - Latency added
    * - ``rdo_quant_precompute``
      - one coefficient a cycle, eight stages, used at most every second cycle
-     - one coefficient every second cycle, each stage's operators shared by the two halves of a coefficient
-     - a few cycles, the same for every candidate
+     - one coefficient every second cycle, the operators of a stage shared by the two halves of a coefficient
+     - at most 3 cycles
    * - inverse LFNST in ``rdo_inv_path``
      - eight outputs a cycle, 48 cycles per LFNST 8x8 candidate, 16 per 4x4
      - four outputs a cycle, 96 and 32 cycles
-     - 48 cycles for every 8x8 candidate (``FILL_DELAY``), 16 for an LFNST 4x4 candidate
+     - 48 cycles for every 8x8 candidate (``FILL_DELAY`` from 76 to 124)
    * - SSE in ``rdo_cost``
      - two samples a cycle
-     - one sample a cycle, 64 cycles per 8x8 candidate and 16 per 4x4
-     - up to 32 cycles per 8x8 candidate
-   * - ``rdo_fwd_secondary``, only if the three folds above fall short of the area target
-     - four products a cycle
-     - two products a cycle, 192 cycles per LFNST 8x8 candidate and 64 per LFNST 4x4
-     - up to 96 cycles for every 8x8 candidate (``FINAL_DELAY``)
+     - one sample a cycle
+     - about 4 cycles
 
-Every 8x8 candidate is delayed by the same number of cycles in each folded unit, whether it uses the LFNST or not, because the engines behind a unit have no spare cycle at 256 cycles a candidate and a candidate that came later than the one before would delay every later report.
+Every 8x8 candidate is delayed by the same number of cycles in each folded unit, whether it uses the LFNST or not. The engines behind a unit have no spare cycle at 256 cycles a candidate, so a candidate that came later than the one before would delay every later report.
+
+Precompute
+   The quantizer issues a coefficient at most every second cycle, and three cycles apart at a candidate boundary. The second half of a coefficient follows the first one cycle later and carries the first half's valid bit, which resets with the pipeline. An assertion in the unit checks that no coefficient follows another in the next cycle. A 4x4 candidate's bank is released three cycles before the candidate two later is due, so the added latency must stay within 3 cycles to keep the quantizer at 33 cycles a 4x4 candidate.
 
 Rings
-   The folds lengthen only the time that a residual copy spends in ``u_inv_tile_1``, since the copy is made once the forward column pass has finished. That time was about 450 cycles for an 8x8 candidate. With all four folds it grows to at most about 630 cycles, so at one candidate per 256 cycles at most three 8x8 copies (48 words) are held at once, against the ring's 64 words. A 4x4 copy takes 4 words and leaves the ring sooner than an 8x8 one, so any mix of 4x4 and 8x8 candidates needs fewer words than the same number of 8x8 candidates. ``u_fwd_tile_0`` is unchanged.
+   The folds lengthen only the time that a residual copy spends in ``u_inv_tile_1``, since the copy is made once the forward column pass has finished. That time was about 450 cycles for an 8x8 candidate and becomes about 505 to 535. 8x8 copies enter the ring 256 cycles apart, 16 words each, and 4x4 copies 32 cycles apart, 4 words each, so a 4x4 stream fills the ring twice as fast as an 8x8 one. A 4x4 copy queued behind an 8x8 one leaves the ring about 32 cycles after it. Three 8x8 copies followed by three 4x4 copies then hold 60 of the 64 words, and a copy would first have to wait at a time in the ring of about 670 cycles. Even then the credits hold the copy back, and that only delays the return of the words of ``u_fwd_tile_0``, which has about 175 cycles to spare at the 8x8 rate. ``u_fwd_tile_0`` is otherwise unchanged.
 
 4x4 rate
-   The precompute, inverse LFNST and SSE folds leave a 4x4 candidate within 32 cycles of each unit, so the 4x4 rate stays as in release 1.0. The forward LFNST fold would take 64 cycles for an LFNST 4x4 candidate. A 4x4 block has two LFNST candidates among its seven, and dispatch alone spaces 4x4 blocks 35 cycles apart, so eight lanes spread those two candidates over four lanes per 64 cycles at most. A stream of 4x4 blocks at 1080p60 needs 7.78 M blocks a second, 103 cycles a block at 800 MHz, which that leaves well met. The fold is made only with a new test that measures it.
+   Dispatch sends each candidate to the lowest-numbered lane that is ready, and a lane stays ready until its eight slots or its ring words are used. A 4x4 block that enters an empty cluster therefore goes whole to lane 0, and candidates 5 and 6, the LFNST ones, reach one lane five cycles apart. In release 1.0 the inverse fill stage already takes 42 cycles for an LFNST 4x4 candidate, above the engines' 32. The rate of a 4x4 stream is therefore measured, not derived: ``tests/rdo_cluster_stream_tb.sv`` streams 4x4 blocks with all seven candidates and fails above 103 cycles a block, the rate of a 1080p60 stream of 4x4 blocks (7.78 M blocks a second at 800 MHz).
 
 Size
 ----
