@@ -130,7 +130,7 @@ module rdo_inv_path #(
   logic [6:0]  scale_mantissa;
   logic [3:0]  scale_exponent;
   logic        advance;           // the dequantizer pipeline moves
-  logic        word_free;         // the level word register can be loaded
+  logic        word_free;         // the result write register can take a level word
   logic        take_level;
   logic        first_level;
   logic [6:0]  qp_plus_one;
@@ -175,26 +175,15 @@ module rdo_inv_path #(
   end
 
   // LEVEL WORDS
+  // The level that completes a word goes straight into the result write
+  // register with the three before it, ahead of any row word.
   logic [47:0] level_pack;
-  logic        level_word_valid;
-  logic [7:0]  level_word_addr;
-  logic [63:0] level_word_data;
+  logic        level_word;
   logic        rw_free;
 
-  assign rw_free   = !rw_valid || rw_ready;
-  assign word_free = !level_word_valid || rw_free;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      level_word_valid <= 1'b0;
-    end else begin
-      if (take_level && lv_pos[1:0] == 2'd3) begin
-        level_word_valid <= 1'b1;
-      end else if (rw_free) begin
-        level_word_valid <= 1'b0;
-      end
-    end
-  end
+  assign rw_free    = !rw_valid || rw_ready;
+  assign word_free  = rw_free;
+  assign level_word = take_level && lv_pos[1:0] == 2'd3;
 
   always_ff @(posedge clk) begin
     if (take_level && lv_pos[1:0] != 2'd3) begin
@@ -206,10 +195,6 @@ module rdo_inv_path #(
           level_pack[16*part +: 16] <= lv_level;
         end
       end
-    end
-    if (take_level && lv_pos[1:0] == 2'd3) begin
-      level_word_addr <= {lv_desc[42:40], 1'b0, lv_pos[5:2]};
-      level_word_data <= {lv_level, level_pack[47:32], level_pack[31:16], level_pack[15:0]};
     end
   end
 
@@ -234,7 +219,6 @@ module rdo_inv_path #(
   logic signed [34:0] d4_shifted;
   logic               d5_valid;
   logic               d5_last;
-  logic               d5_write;        // the value goes to the tile
   logic [5:0]         d5_addr;
   logic [1:0]         d5_lane;
   logic signed [15:0] d5_value;
@@ -246,7 +230,7 @@ module rdo_inv_path #(
   logic signed [34:0] rounded;
   logic signed [34:0] scaled_down;
 
-  assign advance = !(d5_valid && d5_write && !d5_granted);
+  assign advance = !(d5_valid && !fill_lfnst && !d5_granted);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -290,7 +274,6 @@ module rdo_inv_path #(
       d4_position <= d3_position;
       d4_shifted  <= 35'(d3_product) <<< scale_exponent;
       d5_last     <= d4_last;
-      d5_write    <= !fill_lfnst;
       d5_addr     <= fill_size8 ? {1'b0, fill_select, column, row[2]} : {1'b0, fill_select, 2'd0, column[1:0]};
       d5_lane     <= row[1:0];
       if (scaled_down > 35'sd32767) begin
@@ -305,18 +288,30 @@ module rdo_inv_path #(
 
   // The LFNST takes the first eight dequantized values, a stage early so
   // that it can start one cycle sooner. Its candidates write no dequantized
-  // value to the tile.
+  // value to the tile. The first pass starts with the first value and
+  // issues each term once its input is loaded, so it follows the levels.
   logic signed [15:0] lfnst_input [8];
+  logic               lfnst_load;
   logic               lfnst_start;
+  logic [3:0]         lfnst_loaded;     // inputs loaded, 0 to 8
   logic signed [15:0] clipped_input;
 
   assign clipped_input = scaled_down > 35'sd32767 ? 16'sh7fff :
                          scaled_down < -35'sd32768 ? -16'sh8000 : scaled_down[15:0];
-  assign lfnst_start   = advance && d4_valid && fill_lfnst && d4_position == 6'd7;
+  assign lfnst_load    = advance && d4_valid && fill_lfnst && d4_position[5:3] == 3'd0;
+  assign lfnst_start   = lfnst_load && d4_position[2:0] == 3'd0;
 
   always_ff @(posedge clk) begin
-    if (advance && d4_valid && fill_lfnst && d4_position[5:3] == 3'd0) begin
+    if (lfnst_load) begin
       lfnst_input[d4_position[2:0]] <= clipped_input;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_level && first_level) begin
+      lfnst_loaded <= '0;
+    end else if (lfnst_load) begin
+      lfnst_loaded <= lfnst_loaded + 4'd1;
     end
   end
 
@@ -333,68 +328,69 @@ module rdo_inv_path #(
   end
 
   // INVERSE LFNST
-  // Eight outputs at a time, half a kernel word. Each group of eight takes
-  // eight kernel words, one per input, and accumulates eight products a
-  // cycle, each formed as two nibble products to keep the multiply short.
-  // The whole sequence freezes while a finished group waits for its tile
-  // writes.
+  // Four outputs at a time, a quarter of a kernel word. Pass p gives outputs
+  // 4p to 4p + 3 from eight kernel words, one per input, and accumulates
+  // four products a cycle, each formed as two nibble products to keep the
+  // multiply short. Every kernel word is read once for each of its four
+  // quarters. The whole sequence freezes while a finished pass waits for
+  // its tile writes.
   logic               lfnst_issuing;
   logic               lfnst_finished;
-  logic [2:0]         issue_group;
+  logic [3:0]         issue_pass;
   logic [2:0]         issue_term;
   logic               issue_final;
+  logic               issue_now;
   logic               freeze;
   logic               k1_valid;
   logic               k1_first;
   logic               k1_last;
-  logic [2:0]         k1_group;
+  logic [3:0]         k1_pass;
   logic [2:0]         k1_term;
   logic               k2_valid;
   logic               k2_first;
   logic               k2_last;
-  logic [2:0]         k2_group;
-  logic signed [7:0]  k2_weight [8];
+  logic [3:0]         k2_pass;
+  logic signed [7:0]  k2_weight [4];
   logic signed [15:0] k2_input;
   logic               k3_valid;
   logic               k3_first;
   logic               k3_last;
-  logic [2:0]         k3_group;
-  logic signed [19:0] k3_high [8];      // input x upper weight nibble
-  logic signed [20:0] k3_low [8];       // input x lower weight nibble
+  logic [3:0]         k3_pass;
+  logic signed [19:0] k3_high [4];      // input x upper weight nibble
+  logic signed [20:0] k3_low [4];       // input x lower weight nibble
   logic               sum_valid;
-  logic [2:0]         sum_group;
-  logic signed [26:0] sum [8];
+  logic [3:0]         sum_pass;
+  logic signed [26:0] sum [4];
   logic               group_valid;
-  logic [2:0]         group_number;
-  logic               group_half;       // outputs 4 to 7 of the group
+  logic [3:0]         group_number;     // quarter of the outputs, the pass
   logic [1:0]         group_lane;
-  logic signed [15:0] group_value [8];
+  logic signed [15:0] group_value [4];
   logic               group_granted;
+  logic               group_done;
   logic               group_final;
-  logic               half_done;
-  logic [3:0]         quarter;          // four outputs: 2 x group + half
   logic [2:0]         group_row;
   logic [2:0]         group_column;     // first of the four
 
   assign freeze      = sum_valid && group_valid;
-  assign issue_final = issue_term == 3'd7 && issue_group == (fill_size8 ? 3'd5 : 3'd1);
+  assign issue_now   = lfnst_issuing && !freeze && 4'(issue_term) < lfnst_loaded;
+  assign issue_final = issue_term == 3'd7 && issue_pass == (fill_size8 ? 4'd11 : 4'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lfnst_issuing  <= 1'b0;
       lfnst_finished <= 1'b0;
-      issue_group    <= '0;
+      issue_pass     <= '0;
       issue_term     <= '0;
     end else begin
       if (lfnst_start) begin
         lfnst_issuing <= 1'b1;
-        issue_group   <= '0;
+        issue_pass    <= '0;
         issue_term    <= '0;
-      end else if (lfnst_issuing && !freeze) begin
+      end else if (issue_now) begin
         lfnst_issuing <= !issue_final;
         issue_term    <= issue_term + 3'd1;
         if (issue_term == 3'd7) begin
-          issue_group <= issue_group + 3'd1;
+          issue_pass <= issue_pass + 4'd1;
         end
       end
       if (group_granted && group_final) begin
@@ -405,8 +401,8 @@ module rdo_inv_path #(
     end
   end
 
-  assign kinv_rd_en   = lfnst_issuing && !freeze;
-  assign kinv_rd_addr = {fill_set, fill_candidate[1], issue_term, fill_size8 ? issue_group[2:1] : 2'd3};
+  assign kinv_rd_en   = issue_now;
+  assign kinv_rd_addr = {fill_set, fill_candidate[1], issue_term, fill_size8 ? issue_pass[3:2] : 2'd3};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -426,61 +422,57 @@ module rdo_inv_path #(
     if (!freeze) begin
       k1_first <= issue_term == 3'd0;
       k1_last  <= issue_term == 3'd7;
-      k1_group <= issue_group;
+      k1_pass  <= issue_pass;
       k1_term  <= issue_term;
       k2_first <= k1_first;
       k2_last  <= k1_last;
-      k2_group <= k1_group;
+      k2_pass  <= k1_pass;
       k2_input <= lfnst_input[k1_term];
-      for (int output_lane = 0; output_lane < 8; output_lane++) begin
-        k2_weight[output_lane] <= kinv_rd_data[64*k1_group[0] + 8*output_lane +: 8];
+      for (int output_lane = 0; output_lane < 4; output_lane++) begin
+        k2_weight[output_lane] <= kinv_rd_data[32*k1_pass[1:0] + 8*output_lane +: 8];
       end
       k3_first <= k2_first;
       k3_last  <= k2_last;
-      k3_group <= k2_group;
-      for (int output_lane = 0; output_lane < 8; output_lane++) begin
+      k3_pass  <= k2_pass;
+      for (int output_lane = 0; output_lane < 4; output_lane++) begin
         k3_high[output_lane] <= $signed(k2_weight[output_lane][7:4]) * k2_input;
         k3_low[output_lane]  <= $signed({1'b0, k2_weight[output_lane][3:0]}) * k2_input;
       end
       if (k3_valid) begin
-        for (int output_lane = 0; output_lane < 8; output_lane++) begin
+        for (int output_lane = 0; output_lane < 4; output_lane++) begin
           sum[output_lane] <= (k3_first ? 27'sd0 : sum[output_lane])
                               + (27'(k3_high[output_lane]) <<< 4) + 27'(k3_low[output_lane]);
         end
-        sum_group <= k3_group;
+        sum_pass <= k3_pass;
       end
     end
   end
 
   // LFNST OUTPUT WRITES
-  // A group is written as two quarters of four outputs. Quarter q sits at
-  // row q/2, columns 4(q%2) to 4(q%2) + 3 for q < 8 of an 8x8 block, at row
-  // q-4, columns 0 to 3 above that, and at row q, columns 0 to 3 of a 4x4
-  // block. Transposed, a quarter's four outputs share one word of the
-  // coefficient tile, and otherwise each takes its own.
-  logic signed [26:0] group_rounded [8];
+  // Quarter q sits at row q/2, columns 4(q%2) to 4(q%2) + 3 for q < 8 of an
+  // 8x8 block, at row q-4, columns 0 to 3 above that, and at row q, columns
+  // 0 to 3 of a 4x4 block. Transposed, a quarter's four outputs share one
+  // word of the coefficient tile, and otherwise each takes its own.
+  logic signed [26:0] group_rounded [4];
 
   always_comb begin
-    for (int output_lane = 0; output_lane < 8; output_lane++) begin
+    for (int output_lane = 0; output_lane < 4; output_lane++) begin
       group_rounded[output_lane] = (sum[output_lane] + 27'sd64) >>> 7;
     end
   end
 
-  assign half_done = fill_transpose || group_lane == 2'd3;
+  assign group_done = fill_transpose || group_lane == 2'd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_valid <= 1'b0;
-      group_half  <= 1'b0;
       group_lane  <= '0;
     end else begin
       if (sum_valid && !group_valid) begin
         group_valid <= 1'b1;
-        group_half  <= 1'b0;
         group_lane  <= '0;
       end else if (group_granted) begin
-        group_valid <= !(group_half && half_done);
-        group_half  <= group_half ^ half_done;
+        group_valid <= !group_done;
         group_lane  <= group_lane + 2'd1;
       end
     end
@@ -488,8 +480,8 @@ module rdo_inv_path #(
 
   always_ff @(posedge clk) begin
     if (sum_valid && !group_valid) begin
-      group_number <= sum_group;
-      for (int output_lane = 0; output_lane < 8; output_lane++) begin
+      group_number <= sum_pass;
+      for (int output_lane = 0; output_lane < 4; output_lane++) begin
         if (group_rounded[output_lane] > 27'sd32767) begin
           group_value[output_lane] <= 16'sh7fff;
         end else if (group_rounded[output_lane] < -27'sd32768) begin
@@ -501,22 +493,20 @@ module rdo_inv_path #(
     end
   end
 
-  assign quarter = {group_number, group_half};
-
   always_comb begin
     if (!fill_size8) begin
-      group_row    = {1'b0, quarter[1:0]};
+      group_row    = {1'b0, group_number[1:0]};
       group_column = 3'd0;
-    end else if (!quarter[3]) begin
-      group_row    = {1'b0, quarter[2:1]};
-      group_column = {quarter[0], 2'd0};
+    end else if (!group_number[3]) begin
+      group_row    = {1'b0, group_number[2:1]};
+      group_column = {group_number[0], 2'd0};
     end else begin
-      group_row    = 3'(quarter - 4'd4);
+      group_row    = 3'(group_number - 4'd4);
       group_column = 3'd0;
     end
   end
 
-  assign group_final = group_half && half_done && group_number == (fill_size8 ? 3'd5 : 3'd1);
+  assign group_final = group_done && group_number == (fill_size8 ? 4'd11 : 4'd3);
 
   // ZERO REGION
   // Outside its outputs, an 8x8 LFNST candidate has zeros in the bottom
@@ -540,10 +530,11 @@ module rdo_inv_path #(
   // STAGE COMPLETION
   // An 8x8 tile goes to the engines no sooner than FILL_DELAY + 1 cycles
   // after the candidate's first level, when the slowest LFNST case (not
-  // transposed, eight writes a group) is done. The engines have no slack at
-  // 256 cycles a candidate, so a tile handed over later than the one before
+  // transposed, four writes a pass) is done: 5 cycles to the first input,
+  // 96 issues, 4 to the sum and 4 writes. The engines have no slack at 256
+  // cycles a candidate, so a tile handed over later than the one before
   // would delay every later report for good.
-  localparam logic [6:0] FILL_DELAY = 7'd76;
+  localparam logic [6:0] FILL_DELAY = 7'd108;
 
   logic [6:0] fill_wait;
 
@@ -901,16 +892,15 @@ module rdo_inv_path #(
       itile_wr_en   = 1'b1;
       itile_wr_addr = group_addr;
       itile_wr_mask = group_mask;
-      itile_wr_data = fill_transpose ? {group_value[{group_half, 2'd3}], group_value[{group_half, 2'd2}],
-                                        group_value[{group_half, 2'd1}], group_value[{group_half, 2'd0}]}
-                                     : {4{group_value[{group_half, group_lane}]}};
+      itile_wr_data = fill_transpose ? {group_value[3], group_value[2], group_value[1], group_value[0]}
+                                     : {4{group_value[group_lane]}};
     end else if (clear_left != 3'd0) begin
       itile_wr_en   = 1'b1;
       itile_wr_addr = {1'b0, fill_select, 1'b1, 2'(clear_left - 3'd1), 1'b1};
       itile_wr_mask = '1;
       itile_wr_data = '0;
     end else begin
-      itile_wr_en   = d5_valid && d5_write;
+      itile_wr_en   = d5_valid && !fill_lfnst;
       itile_wr_addr = d5_addr;
       itile_wr_mask = 64'hffff << (16 * d5_lane);
       itile_wr_data = {4{d5_value}};
@@ -944,7 +934,7 @@ module rdo_inv_path #(
   assign emit_source    = next_row[0];
   assign emit_word_last = !emit_size8[emit_source] || emit_half;
   assign emit_row_last  = next_row == (emit_size8[emit_source] ? 3'd7 : 3'd3);
-  assign emit_send      = emit_full[emit_source] && rw_free && !level_word_valid && rc_free;
+  assign emit_send      = emit_full[emit_source] && rw_free && rc_free && !level_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1005,7 +995,7 @@ module rdo_inv_path #(
       rw_valid <= 1'b0;
       rc_valid <= 1'b0;
     end else begin
-      if (level_word_valid || emit_send) begin
+      if (level_word || emit_send) begin
         rw_valid <= 1'b1;
       end else if (rw_ready) begin
         rw_valid <= 1'b0;
@@ -1019,9 +1009,9 @@ module rdo_inv_path #(
   end
 
   always_ff @(posedge clk) begin
-    if (level_word_valid && rw_free) begin
-      rw_addr <= level_word_addr;
-      rw_data <= level_word_data;
+    if (level_word) begin
+      rw_addr <= {lv_desc[42:40], 1'b0, lv_pos[5:2]};
+      rw_data <= {lv_level, level_pack[47:32], level_pack[31:16], level_pack[15:0]};
     end else if (emit_send) begin
       rw_addr <= emit_size8[emit_source] ? {emit_slot[emit_source], 1'b1, next_row, emit_half}
                                          : {emit_slot[emit_source], 1'b1, 2'd0, next_row[1:0]};
