@@ -52,21 +52,23 @@ module rdo_fwd_secondary (
   logic emit_done;
   logic tail;          // final pc beat of an LFNST candidate taken
   logic final_held;    // final beat of an 8x8 pass-through candidate waits in sc_*
-  logic collect_full;
+  logic pair_busy;     // the value's pair still holds the column before
   logic pc_take;
 
   assign sc_free  = !sc_valid || sc_ready;
-  assign pc_ready = !tail && !final_held && sc_free && !(collect_full && in_region);
+  assign pc_ready = !tail && !final_held && sc_free && !(pair_busy && in_region);
   assign pc_take  = pc_valid && pc_ready;
 
   // FINAL BEAT TIMING
   // Every 8x8 candidate sends its final beat FINAL_DELAY + 2 cycles after
-  // position 31 (row 3 of column 7), which is when the slowest LFNST case
-  // (not transposed, two tasks per output on column 7) sends its last
-  // output. The engines behind the quantizer have no slack at 256 cycles a
-  // candidate, so a candidate that came later than the one before would
-  // delay every later report for good. 4x4 candidates keep their own
-  // latency, because the lane has time to spare on them.
+  // position 31 (row 3 of column 7). The engines behind the quantizer have
+  // no slack at 256 cycles a candidate, so a candidate that came later than
+  // the one before would delay every later report for good. An LFNST
+  // candidate sends its last output eight cycles after position 63, 23
+  // cycles after position 31 when the column engine runs without a stall,
+  // so the delay of 28 covers up to five cycles of stall on rows 4 to 7 of
+  // column 7. 4x4 candidates keep their own latency, because the lane has
+  // time to spare on them.
   logic [4:0] final_wait;
   logic       final_due;
   logic       hold_final;
@@ -94,44 +96,45 @@ module rdo_fwd_secondary (
     end
   end
 
-  // COLUMN COLLECT
-  // The LFNST inputs of a column must arrive before those of the next,
-  // which holds for the column by column order of rdo_fwd_transform.
-  logic [15:0] collect_value [8];
-  logic [2:0]  collect_count;
-  logic [2:0]  collect_col;
+  // COLUMN BUFFER
+  // The values of a column are kept in pairs of rows (2t, 2t + 1), and the
+  // tasks of the column use one pair after the other. A pair of the next
+  // column may be written as soon as all eight outputs have used the pair of
+  // the column before, so one buffer serves both. The LFNST inputs of a
+  // column must arrive before those of the next, which holds for the column
+  // by column order of rdo_fwd_transform.
+  logic [15:0] column_value [8];
+  logic [3:0]  pair_full;
   logic        collect_size8;
   logic        collect_transpose;
   logic [2:0]  collect_kernel;
-  logic        collect_complete;
-  logic        transfer;
-  logic        candidate_first;   // no column of the candidate started yet
+  logic        pair_release;
+  logic [1:0]  seq_task;
 
-  assign collect_complete = pc_take && in_region && ({1'b0, collect_count} == region_rows - 4'd1);
+  assign pair_busy = pair_full[in_row[2:1]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      collect_count <= 3'd0;
-      collect_full  <= 1'b0;
+      pair_full <= '0;
     end else begin
-      if (pc_take && in_region) begin
-        collect_count <= collect_complete ? 3'd0 : collect_count + 3'd1;
-      end
-      if (collect_complete) begin
-        collect_full <= 1'b1;
-      end else if (transfer) begin
-        collect_full <= 1'b0;
+      for (int pair = 0; pair < 4; pair++) begin
+        if (pc_take && in_region && in_row == {2'(pair), 1'b1}) begin
+          pair_full[pair] <= 1'b1;
+        end else if (pair_release && seq_task == 2'(pair)) begin
+          pair_full[pair] <= 1'b0;
+        end
       end
     end
   end
 
+  // The kernel and the size stay the same for the whole candidate, since
+  // the next LFNST candidate waits for this one's outputs.
   always_ff @(posedge clk) begin
     if (pc_take && in_region) begin
-      collect_value[in_row] <= pc_data;
-      collect_col           <= in_col;
-      collect_size8         <= in_size8;
-      collect_transpose     <= pc_desc[9];
-      collect_kernel        <= {pc_desc[8:7], pc_desc[4]};
+      column_value[in_row] <= pc_data;
+      collect_size8        <= in_size8;
+      collect_transpose    <= pc_desc[9];
+      collect_kernel       <= {pc_desc[8:7], pc_desc[4]};
     end
   end
 
@@ -151,116 +154,92 @@ module rdo_fwd_secondary (
 
   assign checks_on = reset_cycles == 4'd8;
 
+  // columns of the region in order, 0 to 7 or 0 to 3
+  logic [2:0] write_col;
+
   always_ff @(posedge clk) begin
-    if (checks_on && rst_n && pc_take && in_region && collect_count != 3'd0) begin
-      assert (in_col == collect_col);
+    if (!rst_n) begin
+      write_col <= 3'd0;
+    end else if (pc_take && in_region && {1'b0, in_row} == region_rows - 4'd1) begin
+      write_col <= in_col == (in_size8 ? 3'd7 : 3'd3) ? 3'd0 : in_col + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n && pc_take && in_region) begin
+      assert (in_col == write_col);
     end
   end
 `endif
 
   // TASK SEQUENCER
-  // Each task reads one kernel word, row i and part w, and multiplies up to
-  // four of its bytes with values of the column.
+  // Each task reads one kernel word, row i and part w, and multiplies two of
+  // its bytes with the values of pair t. The tasks of a column go pair by
+  // pair, each pair for outputs 0 to 7. A column of eight values takes 32
+  // tasks and one of four values 16, so an 8x8 candidate takes 192 cycles
+  // and a 4x4 candidate 64.
   logic        seq_busy;
-  logic [15:0] seq_value [8];
   logic [2:0]  seq_col;
-  logic        seq_size8;
-  logic        seq_transpose;
-  logic [2:0]  seq_kernel;
-  logic        seq_first;
   logic [2:0]  seq_output;
-  logic [1:0]  seq_task;
-  logic [1:0]  task_count;
   logic [1:0]  task_part;
-  logic [2:0]  task_row;
   logic [3:0]  task_byte;
   logic [3:0]  task_step;
-  logic        task_pair;      // two lanes only
   logic        seq_task_last;
-  logic        seq_done;
 
-  assign transfer = collect_full && !seq_busy;
+  assign seq_busy = pair_full[seq_task];
 
   always_comb begin
-    task_count = 2'd1;
-    task_part  = 2'd3;
-    task_row   = 3'd0;
-    task_byte  = {2'd0, seq_col[1:0]};
-    task_step  = 4'd4;
-    task_pair  = 1'b0;
-    if (!seq_size8) begin
-      if (seq_transpose) begin
-        task_byte = {seq_col[1:0], 2'd0};
+    task_part = 2'd3;
+    task_byte = {seq_task[0], 1'b0, seq_col[1:0]};
+    task_step = 4'd4;
+    if (!collect_size8) begin
+      if (collect_transpose) begin
+        task_byte = {seq_col[1:0], seq_task[0], 1'b0};
         task_step = 4'd1;
       end
-    end else if (!seq_transpose) begin
-      task_count = seq_col[2] ? 2'd2 : 2'd3;
-      task_part  = seq_task;
-      task_row   = {seq_task, 1'b0};
-      task_byte  = {1'b0, seq_col};
-      task_step  = (seq_task == 2'd2) ? 4'd4 : 4'd8;
-      task_pair  = seq_task != 2'd2;
+    end else if (!collect_transpose) begin
+      task_part = seq_task[1] ? 2'd2 : {1'b0, seq_task[0]};
+      task_byte = {seq_task[1] && seq_task[0], seq_col};
+      task_step = seq_task[1] ? 4'd4 : 4'd8;
     end else if (!seq_col[2]) begin
-      task_count = 2'd2;
-      task_part  = {1'b0, seq_col[1]};
-      task_row   = {seq_task[0], 2'd0};
-      task_byte  = {seq_col[0], seq_task[0], 2'd0};
-      task_step  = 4'd1;
+      task_part = {1'b0, seq_col[1]};
+      task_byte = {seq_col[0], seq_task, 1'b0};
+      task_step = 4'd1;
     end else begin
-      task_part  = 2'd2;
-      task_byte  = {seq_col[1:0], 2'd0};
-      task_step  = 4'd1;
+      task_part = 2'd2;
+      task_byte = {seq_col[1:0], seq_task[0], 1'b0};
+      task_step = 4'd1;
     end
   end
 
-  assign seq_task_last = {1'b0, seq_task} == {1'b0, task_count} - 3'd1;
-  assign seq_done      = seq_busy && seq_task_last && seq_output == 3'd7;
+  assign pair_release  = seq_busy && seq_output == 3'd7;
+  assign seq_task_last = seq_task == ((collect_size8 && !seq_col[2]) ? 2'd3 : 2'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seq_busy        <= 1'b0;
-      seq_output      <= 3'd0;
-      seq_task        <= 2'd0;
-      candidate_first <= 1'b1;
-    end else begin
-      if (transfer) begin
-        seq_busy        <= 1'b1;
-        candidate_first <= 1'b0;
-      end else if (seq_done) begin
-        seq_busy <= 1'b0;
-      end
-      if (seq_busy) begin
+      seq_col    <= 3'd0;
+      seq_output <= 3'd0;
+      seq_task   <= 2'd0;
+    end else if (seq_busy) begin
+      seq_output <= seq_output + 3'd1;
+      if (pair_release) begin
         seq_task <= seq_task_last ? 2'd0 : seq_task + 2'd1;
         if (seq_task_last) begin
-          seq_output <= seq_output + 3'd1;
+          seq_col <= seq_col == (collect_size8 ? 3'd7 : 3'd3) ? 3'd0 : seq_col + 3'd1;
         end
       end
-      if (emit_done) begin
-        candidate_first <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (transfer) begin
-      seq_value     <= collect_value;
-      seq_col       <= collect_col;
-      seq_size8     <= collect_size8;
-      seq_transpose <= collect_transpose;
-      seq_kernel    <= collect_kernel;
-      seq_first     <= candidate_first;
     end
   end
 
   assign kfwd_rd_en   = seq_busy;
-  assign kfwd_rd_addr = {seq_kernel, seq_output, task_part};
+  assign kfwd_rd_addr = {collect_kernel, seq_output, task_part};
 
   // STAGE 1: VALUES
   logic              p1_valid;
   logic [2:0]        p1_output;
   logic              p1_first;
-  logic [3:0]        p1_byte [4];
-  logic signed [15:0] p1_value [4];
+  logic [3:0]        p1_byte [2];
+  logic signed [15:0] p1_value [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -273,10 +252,10 @@ module rdo_fwd_secondary (
   always_ff @(posedge clk) begin
     if (seq_busy) begin
       p1_output <= seq_output;
-      p1_first  <= seq_first && seq_task == 2'd0;
-      for (int lane = 0; lane < 4; lane++) begin
-        p1_byte[lane]  <= task_byte + 4'(lane) * task_step;
-        p1_value[lane] <= (task_pair && lane >= 2) ? 16'sd0 : seq_value[task_row + 3'(lane)];
+      p1_first  <= seq_col == 3'd0 && seq_task == 2'd0;
+      for (int lane = 0; lane < 2; lane++) begin
+        p1_byte[lane]  <= task_byte + (lane == 1 ? task_step : 4'd0);
+        p1_value[lane] <= column_value[{seq_task, 1'(lane)}];
       end
     end
   end
@@ -285,8 +264,8 @@ module rdo_fwd_secondary (
   logic              p2_valid;
   logic [2:0]        p2_output;
   logic              p2_first;
-  logic signed [7:0] p2_weight [4];
-  logic signed [15:0] p2_value [4];
+  logic signed [7:0] p2_weight [2];
+  logic signed [15:0] p2_value [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -300,7 +279,7 @@ module rdo_fwd_secondary (
     if (p1_valid) begin
       p2_output <= p1_output;
       p2_first  <= p1_first;
-      for (int lane = 0; lane < 4; lane++) begin
+      for (int lane = 0; lane < 2; lane++) begin
         p2_weight[lane] <= kfwd_rd_data[8*p1_byte[lane] +: 8];
         p2_value[lane]  <= p1_value[lane];
       end
@@ -311,7 +290,7 @@ module rdo_fwd_secondary (
   logic               p3_valid;
   logic [2:0]         p3_output;
   logic               p3_first;
-  logic signed [23:0] p3_product [4];
+  logic signed [23:0] p3_product [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -325,7 +304,7 @@ module rdo_fwd_secondary (
     if (p2_valid) begin
       p3_output <= p2_output;
       p3_first  <= p2_first;
-      for (int lane = 0; lane < 4; lane++) begin
+      for (int lane = 0; lane < 2; lane++) begin
         p3_product[lane] <= p2_value[lane] * p2_weight[lane];
       end
     end
@@ -335,7 +314,7 @@ module rdo_fwd_secondary (
   logic                       p4_valid;
   logic [2:0]                 p4_output;
   logic                       p4_first;
-  logic signed [25:0]         p4_sum;
+  logic signed [24:0]         p4_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -349,7 +328,7 @@ module rdo_fwd_secondary (
     if (p3_valid) begin
       p4_output <= p3_output;
       p4_first  <= p3_first;
-      p4_sum    <= 26'(p3_product[0]) + 26'(p3_product[1]) + 26'(p3_product[2]) + 26'(p3_product[3]);
+      p4_sum    <= 25'(p3_product[0]) + 25'(p3_product[1]);
     end
   end
 
@@ -372,7 +351,7 @@ module rdo_fwd_secondary (
   logic [1:0]                  emit_row;
   logic [1:0]                  emit_col;
 
-  assign emit_ready = tail && !collect_full && !seq_busy && !p1_valid && !p2_valid && !p3_valid && !p4_valid;
+  assign emit_ready = tail && pair_full == '0 && !p1_valid && !p2_valid && !p3_valid && !p4_valid;
   assign emit_go    = emit_ready && sc_free && (emit_index != 3'd7 || final_due);
   assign emit_done  = emit_go && emit_index == 3'd7;
 
