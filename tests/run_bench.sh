@@ -1,30 +1,35 @@
 #!/bin/bash
 # Builds the testbenches with Verilator and runs each of their runs.
-# Usage: tests/run_bench.sh [lane] [cluster]
+# Usage: tests/run_bench.sh [lane] [cluster] [stream]
+# RTL_DIR takes the RTL from another folder and BENCH_OUT builds elsewhere.
 set -u
 cd "$(dirname "$0")/.."
 
-OUT=build/bench
+OUT=${BENCH_OUT:-build/bench}
+RTL_DIR=${RTL_DIR:-rtl}
+JOBS=${BENCH_JOBS:-4}
 PERIOD_NS=1.25
 LANE_RUNS=(workload mixed stalls reset edge tables)
 CLUSTER_RUNS=(workload stall_lvl stall_rec stall_cost mixed config reload reset_clk reset_cfg directed lanes)
+STREAM_RUNS=(stream4x4)
 
 benches=("$@")
-[ ${#benches[@]} -eq 0 ] && benches=(lane cluster)
+[ ${#benches[@]} -eq 0 ] && benches=(lane cluster stream)
 passed=0
 failed=0
 
 for bench in "${benches[@]}"; do
     case $bench in
-        lane)    top=rdo_lane_tb;    runs=("${LANE_RUNS[@]}") ;;
-        cluster) top=rdo_cluster_tb; runs=("${CLUSTER_RUNS[@]}") ;;
+        lane)    top=rdo_lane_tb;           source=tb;    runs=("${LANE_RUNS[@]}") ;;
+        cluster) top=rdo_cluster_tb;        source=tb;    runs=("${CLUSTER_RUNS[@]}") ;;
+        stream)  top=rdo_cluster_stream_tb; source=tests; runs=("${STREAM_RUNS[@]}") ;;
         *) echo "unknown bench $bench"; exit 2 ;;
     esac
 
     # BUILD
     mkdir -p "$OUT/$bench"
-    if ! verilator --binary --timing -Wno-fatal -j 4 --top-module "$top" -Mdir "$OUT/$bench/obj" \
-            rtl/*.sv models/*.sv tests/models/*.sv "tb/$top.sv" > "$OUT/$bench/build.log" 2>&1; then
+    if ! verilator --binary --timing -Wno-fatal -j "$JOBS" --top-module "$top" -Mdir "$OUT/$bench/obj" \
+            "$RTL_DIR"/*.sv models/*.sv tests/models/*.sv "$source/$top.sv" > "$OUT/$bench/build.log" 2>&1; then
         echo "FAIL $bench: build, see $OUT/$bench/build.log"
         failed=$((failed + ${#runs[@]}))
         continue
