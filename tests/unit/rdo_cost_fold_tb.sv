@@ -47,6 +47,8 @@ module rdo_cost_fold_tb;
   // SCOREBOARD STATE
   int     compared = 0;
   int     credits_compared = 0;
+  int     saturated = 0;         // reports at the largest cost
+  int     zero_cost = 0;
   int     errors = 0;
   longint last_progress = 0;
   int     span_max [2][2];     // [side][size8]
@@ -309,6 +311,8 @@ module rdo_cost_fold_tb;
         logic [42:0] want;
         got = g_side[0].report_queue.pop_front();
         want = g_side[1].report_queue.pop_front();
+        if (want[42:10] == '1) saturated++;
+        if (want[42:10] == '0) zero_cost++;
         if (got !== want) begin
           report_error($sformatf("report %0d: cost %h eligible %b tag %0d candidate %0d slot %0d, expected cost %h eligible %b tag %0d candidate %0d slot %0d",
                                  compared, got[42:10], got[9], got[8:6], got[5:3], got[2:0],
@@ -534,6 +538,9 @@ module rdo_cost_fold_tb;
       report_error($sformatf("credits left over: %0d from the unit, %0d from the reference",
                              g_side[0].credit_queue.size(), g_side[1].credit_queue.size()));
     end
+    if (saturated == 0 || zero_cost == 0) begin
+      report_error($sformatf("reports at the largest cost: %0d, at zero: %0d, both needed", saturated, zero_cost));
+    end
     if (compared < MIN_COMPARED) begin
       report_error($sformatf("only %0d reports compared, at least %0d needed", compared, MIN_COMPARED));
     end
@@ -546,7 +553,8 @@ module rdo_cost_fold_tb;
     end
     $display("RATE first beat taken to report: 8x8 %0d cycles (at most %0d), 4x4 %0d cycles (at most %0d); release 1.0 %0d and %0d",
              span_max[0][1], LIMIT_8X8, span_max[0][0], LIMIT_4X4, span_max[1][1], span_max[1][0]);
-    $display("candidates %0d, copy credits compared %0d, errors %0d", cand_total, credits_compared, errors);
+    $display("candidates %0d, copy credits compared %0d, saturated costs %0d, zero costs %0d, errors %0d",
+             cand_total, credits_compared, saturated, zero_cost, errors);
     if (errors == 0) begin
       $display("BENCH PASS compared %0d", compared);
     end else begin

@@ -217,6 +217,8 @@ module rdo_quant_precompute_fold_tb;
   longint      cycle = 0;
   int          compared = 0;
   int          errors = 0;
+  int          lowest_in = 0;       // coefficients of -32768 and 32767 sent
+  int          highest_in = 0;
   int          reset_low = 0;
   int          loaded_candidate [2] = '{-1, -1};   // candidate whose parameters each tag holds
   longint      last_dut_cycle = -100;
@@ -275,6 +277,8 @@ module rdo_quant_precompute_fold_tb;
       end
       if (in_valid) begin
         input_candidate.push_back(in_candidate);
+        if (in_coeff == 16'h8000) lowest_in++;
+        if (in_coeff == 16'h7fff) highest_in++;
         input_cycle.push_back(cycle);
         if (in_first) begin
           candidate_start[in_candidate] = cycle;
@@ -583,6 +587,9 @@ module rdo_quant_precompute_fold_tb;
       report_error($sformatf("left over: %0d from the unit, %0d from the reference, %0d in flight",
                              dut_queue.size(), ref_queue.size(), input_candidate.size()));
     end
+    if (lowest_in == 0 || highest_in == 0) begin
+      report_error($sformatf("coefficients of -32768: %0d, of 32767: %0d, both needed", lowest_in, highest_in));
+    end
     if (compared < MIN_COMPARED) begin
       report_error($sformatf("only %0d coefficients compared, at least %0d needed", compared, MIN_COMPARED));
     end
@@ -590,7 +597,8 @@ module rdo_quant_precompute_fold_tb;
              latency_min, latency_max, output_gap_min);
     $display("RATE first coefficient in to last result out: 8x8 %0d cycles, 4x4 %0d cycles",
              span_max[1], span_max[0]);
-    $display("candidates %0d, errors %0d", candidate_count, errors);
+    $display("candidates %0d, coefficients of -32768 %0d and of 32767 %0d, errors %0d", candidate_count,
+             lowest_in, highest_in, errors);
     if (errors == 0) begin
       $display("BENCH PASS compared %0d", compared);
     end else begin
