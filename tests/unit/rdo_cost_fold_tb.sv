@@ -351,10 +351,10 @@ module rdo_cost_fold_tb;
   // CANDIDATE MAKING
   function automatic logic [15:0] pick_sample(input int style);
     case (style)
-      0: return 16'($urandom);
+      0: return 16'($signed($urandom_range(0, 16383)) - 8192);
       1: return 16'($signed($urandom_range(0, 64)) - 32);
       2: return ($urandom_range(0, 1) == 0) ? 16'h7fff : 16'h8000;
-      default: return 16'($signed($urandom_range(0, 1024)) - 512);
+      default: return 16'($signed($urandom_range(0, 2047)) - 1024);
     endcase
   endfunction
 
@@ -373,11 +373,20 @@ module rdo_cost_fold_tb;
       for (int lane = 0; lane < 4; lane++) begin
         logic [15:0] original;
         logic [15:0] recon;
-        original = pick_sample(style);
+        // The copy holds the job's 11-bit residual samples, sign extended.
         case (style)
-          2:       recon = ~original;
-          4:       recon = original;
-          default: recon = pick_sample(style);
+          2: begin
+            original = ($urandom_range(0, 1) == 0) ? 16'sd1023 : -16'sd1024;
+            recon = original[15] ? 16'h7fff : 16'h8000;
+          end
+          4: begin
+            original = 16'($signed($urandom_range(0, 2047)) - 1024);
+            recon = original;
+          end
+          default: begin
+            original = 16'($signed($urandom_range(0, 2047)) - 1024);
+            recon = pick_sample(style);
+          end
         endcase
         cand_original[index][beat][16*lane +: 16] = original;
         cand_recon[index][beat][16*lane +: 16] = recon;
