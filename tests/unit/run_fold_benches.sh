@@ -29,6 +29,7 @@ done
 
 OUT=${FOLD_BENCH_OUT:-build/fold_benches}
 label=rtl
+[ "$rtl_dir" != rtl ] && label=dir$(echo "$rtl_dir" | tr '/' '_')
 [ -n "$rev" ] && label=$(echo "$rev" | tr '/' '_')
 [ $fault -eq 1 ] && label=fault
 OUT=$OUT/$label
