@@ -62,6 +62,7 @@ module rdo_inv_path_fold_tb;
   int     lfnst_span_max [2][2];   // [side][size8]
   int     lfnst_span_count [2][2];
   int     handover_max [2][2];
+  int     kernel_span_max [2][2];
   int     clip_high = 0;
   int     clip_low = 0;
 
@@ -289,6 +290,7 @@ module rdo_inv_path_fold_tb;
     logic [71:0]  rw_held;
     logic [124:0] rc_held;
     longint       kernel_first = -1;
+    longint       kernel_last = -1;
     longint       ctile_last_write = -1;
     longint       ctile_first_read = -1;
 
@@ -334,6 +336,8 @@ module rdo_inv_path_fold_tb;
                 span = int'(ctile_last_write - kernel_first) + 1;
                 lfnst_span_count[side][size8]++;
                 if (span > lfnst_span_max[side][size8]) lfnst_span_max[side][size8] = span;
+                span = int'(kernel_last - kernel_first) + 1;
+                if (span > kernel_span_max[side][size8]) kernel_span_max[side][size8] = span;
               end
               if (ctile_first_read >= 0 && int'(ctile_first_read - first_taken[finished]) > handover_max[side][size8]) begin
                 handover_max[side][size8] = int'(ctile_first_read - first_taken[finished]);
@@ -344,8 +348,9 @@ module rdo_inv_path_fold_tb;
             ctile_first_read = -1;
           end
         end
-        if (kinv_rd_en === 1'b1 && kernel_first < 0) begin
-          kernel_first = cycle;
+        if (kinv_rd_en === 1'b1) begin
+          if (kernel_first < 0) kernel_first = cycle;
+          kernel_last = cycle;
         end
         if (itile_rd_en === 1'b1 && !itile_rd_addr[5] && ctile_first_read < 0) begin
           ctile_first_read = cycle;
@@ -538,6 +543,7 @@ module rdo_inv_path_fold_tb;
     lfnst_span_max = '{'{0, 0}, '{0, 0}};
     lfnst_span_count = '{'{0, 0}, '{0, 0}};
     handover_max = '{'{0, 0}, '{0, 0}};
+    kernel_span_max = '{'{0, 0}, '{0, 0}};
     repeat (20) @(posedge clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
@@ -691,6 +697,8 @@ module rdo_inv_path_fold_tb;
     $display("RATE first kernel read to last coefficient tile write: 8x8 %0d (at most %0d), 4x4 %0d (at most %0d); release 1.0 %0d, %0d",
              lfnst_span_max[0][1], LIMIT_8X8, lfnst_span_max[0][0], LIMIT_4X4, lfnst_span_max[1][1],
              lfnst_span_max[1][0]);
+    $display("RATE first to last kernel read of an LFNST candidate: 8x8 %0d, 4x4 %0d; release 1.0 %0d, %0d",
+             kernel_span_max[0][1], kernel_span_max[0][0], kernel_span_max[1][1], kernel_span_max[1][0]);
     $display("RATE first level taken to first coefficient tile read: 8x8 %0d, 4x4 %0d; release 1.0 %0d, %0d",
              handover_max[0][1], handover_max[0][0], handover_max[1][1], handover_max[1][0]);
     $display("RATE back to back 4x4 LFNST candidates, one every %0.1f cycles; release 1.0 %0.1f",

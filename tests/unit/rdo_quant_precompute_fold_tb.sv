@@ -346,12 +346,15 @@ module rdo_quant_precompute_fold_tb;
   // DRIVER
   logic [15:0] coeff [64];
   logic        next_tag = 1'b1;
+  logic        issue_tag = 1'b0;  // tag of the candidate the quantizer is issuing
   bit          loose = 1'b0;      // gaps of two to five cycles instead of the quantizer's steady two
 
+  // Between coefficients in_tag stays at the tag being issued, as the
+  // quantizer's read register holds it, and the other inputs are noise.
   task automatic idle_cycle();
     @(posedge clk);
     in_valid <= 1'b0;
-    in_tag   <= 1'($urandom);
+    in_tag   <= issue_tag;
     in_n     <= 6'($urandom);
     in_first <= 1'($urandom);
     in_last  <= 1'($urandom);
@@ -406,6 +409,8 @@ module rdo_quant_precompute_fold_tb;
     idle(lead - 2);
     @(posedge clk);
     in_valid <= 1'b0;
+    in_tag   <= next_tag;
+    issue_tag = next_tag;
     tag_size8[next_tag]            <= p.size8;
     tag_lfnst[next_tag]            <= p.lfnst;
     tag_quant_scale[next_tag]      <= p.quant_scale;
@@ -562,6 +567,7 @@ module rdo_quant_precompute_fold_tb;
     repeat ($urandom_range(16, 24)) @(posedge clk);
     rst_n <= 1'b1;
     next_tag = 1'b1;
+    issue_tag = 1'b0;
     idle(2);
     $display("reset after %0d coefficients of candidate %0d", stop_point, candidate_count);
     for (int i = 0; i < 14; i++) random_candidate(i % 4);
@@ -576,6 +582,7 @@ module rdo_quant_precompute_fold_tb;
     repeat (16) @(posedge clk);
     rst_n <= 1'b1;
     next_tag = 1'b1;
+    issue_tag = 1'b0;
     idle(2);
     for (int i = 0; i < 10; i++) random_candidate(i % 4);
 

@@ -149,7 +149,7 @@ for bench in "${benches[@]}"; do
     log=$dir/run.log
     start=$(date +%s)
     if [ $simulator = verilator ]; then
-        if ! verilator --binary --timing -j 3 -Wno-fatal --top-module "$top" -Mdir "$dir/obj" \
+        if ! verilator --binary --timing --assert -j 3 -Wno-fatal --top-module "$top" -Mdir "$dir/obj" \
                 -f "$list" > "$dir/build.log" 2>&1; then
             echo "FAIL $bench: build, see $dir/build.log"
             failed=$((failed + 1))
