@@ -12,9 +12,9 @@ Throughput
 
 A 1-D pass over an 8x8 block is 64 outputs of 8 products, 512 multiply-accumulates. A 1-D engine with ``MAC_COLUMNS`` columns does ``MAC_COLUMNS`` of them a cycle, so at the planned ``MAC_COLUMNS = 2`` each engine needs 256 cycles per 8x8 candidate and must run candidates back to back with no idle cycle. The trellis takes 2 cycles per coefficient (128 for 8x8), and its traceback takes 64 more, so the quantizer fits in the same 256 cycles.
 
-Eight lanes finishing one candidate each per 256 cycles give seven candidates, one block, every 224 cycles. A 1080p60 stream needs 1.94 M 8x8 blocks a second and the cluster gives 800 MHz / 224 = 3.57 M. A 4x4 candidate takes 32 cycles in each engine and 32 in the trellis, so 4x4 blocks are limited by dispatch (5 job beats per candidate, 35 cycles per block), not by the lanes.
+Eight lanes finishing one candidate each per 256 cycles give seven candidates, one block, every 224 cycles. A 1080p60 stream needs 1.94 M 8x8 blocks a second and the cluster gives 800 MHz / 224 = 3.57 M. A 4x4 candidate takes 32 cycles in each engine and 32 in the trellis. Dispatch alone would allow a 4x4 block every 35 cycles (5 job beats per candidate), but a stream of 4x4 blocks runs at 69.5 cycles a block (61.4 in release 1.0), against 103 for a 1080p60 stream of 4x4 blocks (7.78 M blocks a second). Section Folded units gives the cause.
 
-The top's testbench prints ``FIGURE cycles_per_block N`` in its workload run. The figure is the mean interval between cost records over the steady part of the run, with all seven candidates enabled and every output ready. The lane's testbench prints ``FIGURE cycles_per_candidate N`` in the same way. The specification's limits are 224 and 256.
+The top's testbench prints ``FIGURE cycles_per_block N`` in its workload run, and the stream bench ``tests/rdo_cluster_stream_tb.sv`` prints ``FIGURE cycles_per_block_4x4 N`` for a stream of 4x4 blocks. The figure is the mean interval between cost records over the steady part of the run, with all seven candidates enabled and every output ready. The lane's testbench prints ``FIGURE cycles_per_candidate N`` in the same way. The specification's limits are 224 and 256.
 
 Lane
 ----
@@ -49,11 +49,11 @@ A lane takes one candidate at a time from the top, as a header beat and 16 resid
 
 The residual rings are credited in words, not candidates. A 4x4 tile takes 4 words and an 8x8 tile 16. ``rdo_lane_ctrl`` writes a tile into ``u_fwd_tile_0`` only when the ring has room for it. Once the column engine has finished a candidate, ``rdo_fwd_transform`` copies its tile from ``u_fwd_tile_0`` into ``u_inv_tile_1`` through the read port's idle cycles (the row engine uses 16 of every 256) and returns the words of ``u_fwd_tile_0``. It starts a copy only when ``u_inv_tile_1`` has room for it, and ``rdo_cost`` returns those words once it has read them. A ring therefore cannot be overwritten, however 4x4 and 8x8 candidates are mixed.
 
-The copy is made late on purpose. A tile is needed from its arrival until its SSE is done, about 1,000 cycles for an 8x8 candidate at ``MAC_COLUMNS = 2`` (forward transform 530, quantizer 200, inverse passes and cost about 270). That is four candidates at one per 256 cycles, all of one regfile, and with separate inverse column and row engines it was about 1,300. Copying after the column pass splits the time between the two regfiles, about 550 cycles in ``u_fwd_tile_0`` and the rest in ``u_inv_tile_1``, so neither ring limits the rate.
+The copy is made late on purpose. A tile is needed from its arrival until its SSE is done, about 1,060 cycles for an 8x8 candidate at ``MAC_COLUMNS = 2`` (forward transform 530, quantizer 200, inverse passes and cost about 330). That is four candidates at one per 256 cycles, all of one regfile, and with separate inverse column and row engines it was about 1,300. Copying after the column pass splits the time between the two regfiles, about 550 cycles in ``u_fwd_tile_0`` and about 520 in ``u_inv_tile_1``, so neither ring limits the rate.
 
 The forward column engine starts on a coefficient column as soon as the row engine has produced it, so the first coefficient leaves about 270 cycles after the row engine starts and the last about 525. The trellis waits for the whole block, because the reverse scan starts at the last coefficient, so ``rdo_quant`` holds two coefficient buffers and fills one while it quantizes the other.
 
-The inverse path keeps both of its engines busy on both passes. Each takes half of the columns and then half of the rows, and a row starts as soon as its last column output is written. The inverse LFNST produces eight outputs a cycle. Together with a cost unit that takes two samples a cycle, this brings the time from a candidate's entry to its SSE down to about 1,000 cycles at ``MAC_COLUMNS = 2``.
+The inverse path keeps both of its engines busy on both passes. Each takes half of the columns and then half of the rows, and a row starts as soon as its last column output is written. The inverse LFNST produces four outputs a cycle and the cost unit takes one sample a cycle (section Folded units). The time from a candidate's entry to its SSE is about 1,060 cycles at ``MAC_COLUMNS = 2``.
 
 The quantizer is the hardest unit. Its loop is two register stages. The first selects, for each of the twelve options, the precomputed distortion and rates with the carried template class and budget of the option's state and adds them to that state's cost. The second compares the three options of each target state and updates the carried values. No multicycle exception is needed. A precompute pipeline ahead of the loop gives, per coefficient, the candidate levels of both quantizers, their shifted distortions and ``lm x R16`` for every template class and for bypass coding. The rate table is 1 Kbit of loaded flops.
 
@@ -146,9 +146,9 @@ Scan
 Folded units
 ------------
 
-Release 1.0 gave every unit enough operators to finish a candidate well inside its 256 cycles, and several units idle most of the time (``runs/area_recovery.rst``, Unit table). Release 1.1 folds the units whose operators are used least, so that the same arithmetic runs on fewer operators over more cycles. The function, the reference model and the 8x8 rate do not change. The four engines and the trellis are busy in every cycle at the 8x8 or the 4x4 rate and stay as they are, and so does the forward LFNST, which is busy in every cycle of an LFNST 4x4 candidate.
+Release 1.0 gave every unit enough operators to finish a candidate well inside its 256 cycles, and several units idled most of the time (``runs/area_recovery.rst``, Unit table). Release 1.1 folds the units whose operators are used least, so that the same arithmetic runs on fewer operators over more cycles. The function, the reference model and the 8x8 rate do not change. The four engines and the trellis are busy in every cycle at the 8x8 or the 4x4 rate and stay as they are.
 
-The target is a standard-cell area of at most 9,910 um2 at the lane's floorplan step (the ``Lane core: cells`` line of the floorplan log), 10% below release 1.0's 11,012 um2, at ``MAC_COLUMNS = 2``.
+The target is a standard-cell area of at most 9,910 um2 at the lane's floorplan step (the ``Lane core: cells`` line of the floorplan log), 10% below release 1.0's 11,012 um2, at ``MAC_COLUMNS = 2``. The folds bring it to 9,733 um2.
 
 .. list-table::
    :header-rows: 1
@@ -159,27 +159,31 @@ The target is a standard-cell area of at most 9,910 um2 at the lane's floorplan 
      - Latency added
    * - ``rdo_quant_precompute``
      - one coefficient a cycle, eight stages, used at most every second cycle
-     - one coefficient every second cycle, the operators of a stage shared by the two halves of a coefficient
-     - at most 3 cycles
+     - one coefficient every second cycle, in two beats (the levels of Q0, then those of Q1) through shared operators
+     - none (8 cycles)
    * - inverse LFNST in ``rdo_inv_path``
-     - eight outputs a cycle, 48 cycles per LFNST 8x8 candidate, 16 per 4x4
+     - eight outputs a cycle, 48 cycles of kernel reads per LFNST 8x8 candidate, 16 per 4x4
      - four outputs a cycle, 96 and 32 cycles
-     - 48 cycles for every 8x8 candidate (``FILL_DELAY`` from 76 to 124)
+     - 32 cycles for every 8x8 candidate (``FILL_DELAY`` from 76 to 108)
    * - SSE in ``rdo_cost``
      - two samples a cycle
-     - one sample a cycle
-     - about 4 cycles
+     - one sample a cycle, 64 cycles per 8x8 candidate and 16 per 4x4
+     - 4 cycles to an 8x8 report (114 to 118)
+   * - ``rdo_fwd_secondary``
+     - four products a cycle, 167 cycles of kernel reads per LFNST 8x8 candidate, 35 per 4x4
+     - two products a cycle, 192 and 64 cycles
+     - none for 8x8 (``FINAL_DELAY`` stays 28)
 
-Every 8x8 candidate is delayed by the same number of cycles in each folded unit, whether it uses the LFNST or not. The engines behind a unit have no spare cycle at 256 cycles a candidate, so a candidate that came later than the one before would delay every later report.
+Every 8x8 candidate is delayed by the same number of cycles in each folded unit, whether it uses the LFNST or not. The engines behind a unit have no spare cycle at 256 cycles a candidate, so a candidate that came later than the one before would delay every later report. The forward LFNST's last output of an 8x8 candidate is ready 23 cycles after position 31, inside the 28 that ``FINAL_DELAY`` already allowed.
 
 Precompute
-   The quantizer issues a coefficient at most every second cycle, and three cycles apart at a candidate boundary. The second half of a coefficient follows the first one cycle later and carries the first half's valid bit, which resets with the pipeline. An assertion in the unit checks that no coefficient follows another in the next cycle. A 4x4 candidate's bank is released three cycles before the candidate two later is due, so the added latency must stay within 3 cycles to keep the quantizer at 33 cycles a 4x4 candidate.
+   The quantizer issues a coefficient at most every second cycle, and three cycles apart at a candidate boundary. The precompute takes a coefficient in one cycle and passes it on as two beats, so its operators serve the levels of Q0 in the first cycle and those of Q1 in the second. Its latency stays at 8 cycles, since a 4x4 candidate's bank is released only 3 cycles before the candidate two later is due. The second beat is taken from the coefficient's own valid bit, which resets with the pipeline. Assertions check that no coefficient follows another in the next cycle and that a tag's parameters are loaded the cycle before its first coefficient.
 
 Rings
-   The folds lengthen only the time that a residual copy spends in ``u_inv_tile_1``, since the copy is made once the forward column pass has finished. That time was about 450 cycles for an 8x8 candidate and becomes about 505 to 535. 8x8 copies enter the ring 256 cycles apart, 16 words each, and 4x4 copies 32 cycles apart, 4 words each, so a 4x4 stream fills the ring twice as fast as an 8x8 one. A 4x4 copy queued behind an 8x8 one leaves the ring about 32 cycles after it. Three 8x8 copies followed by three 4x4 copies then hold 60 of the 64 words, and a copy would first have to wait at a time in the ring of about 670 cycles. Even then the credits hold the copy back, and that only delays the return of the words of ``u_fwd_tile_0``, which has about 175 cycles to spare at the 8x8 rate. ``u_fwd_tile_0`` is otherwise unchanged.
+   The folds lengthen only the time that a residual copy spends in ``u_inv_tile_1``, since the copy is made once the forward column pass has finished. That time is about 520 to 540 cycles for an 8x8 candidate (510 in release 1.0). 8x8 copies enter the ring 256 cycles apart, 16 words each, so at most three are held (48 words) and a fourth would be needed only past 768 cycles. 4x4 copies enter 32 cycles apart, 4 words each, so a 4x4 stream fills the ring twice as fast as an 8x8 one, and a 4x4 copy queued behind an 8x8 one leaves about 32 cycles after it. Three 8x8 copies followed by three 4x4 copies then hold 60 of the 64 words. A copy that must wait for words only holds back the next job's admission, not the candidates already in the lane. ``u_fwd_tile_0`` is unchanged. In every lane and cluster run the ring held at most 48 words, and no copy waited outside the lane's ``stalls`` run, whose long report stalls back the lane up on purpose.
 
 4x4 rate
-   Dispatch sends each candidate to the lowest-numbered lane that is ready, and a lane stays ready until its eight slots or its ring words are used. A 4x4 block that enters an empty cluster therefore goes whole to lane 0, and candidates 5 and 6, the LFNST ones, reach one lane five cycles apart. In release 1.0 the inverse fill stage already takes 42 cycles for an LFNST 4x4 candidate, above the engines' 32. The rate of a 4x4 stream is therefore measured, not derived: ``tests/rdo_cluster_stream_tb.sv`` streams 4x4 blocks with all seven candidates and fails above 103 cycles a block, the rate of a 1080p60 stream of 4x4 blocks (7.78 M blocks a second at 800 MHz).
+   Dispatch sends each candidate to the lowest-numbered lane that is ready, and a lane stays ready until its eight slots or its ring words are used. A 4x4 block that enters an empty cluster therefore goes whole to lane 0, and candidates 5 and 6, the LFNST ones, reach one lane five cycles apart. A busy lane reports a 4x4 candidate every 43.8 cycles in release 1.0 and every 50.9 in release 1.1 (stream bench), because its LFNST candidates take longer than 32 cycles in the inverse fill stage (already 42 cycles in release 1.0) and, in release 1.1, in the forward LFNST (79 cycles from first input to last output, against 53). A block takes about 500 cycles from its first beat to its cost record, and the scoreboard holds eight blocks, so the stream settles near that latency divided by eight. ``tests/rdo_cluster_stream_tb.sv`` streams 96 4x4 blocks with all seven candidates and measures 69.5 cycles a block (61.4 in release 1.0). It fails above 103 cycles a block, the rate of a 1080p60 stream of 4x4 blocks (7.78 M blocks a second at 800 MHz).
 
 Size
 ----

@@ -490,3 +490,82 @@ Findings
 * The precompute can never be busier than 50%, because ``rdo_quant`` issues one coefficient every second cycle to match the trellis; its eight stages have no enables and are clocked in every cycle.
 * The inverse LFNST, an estimated 5,900 cells, is about as large as two MAC engines and works 48 cycles per LFNST 8x8 candidate: 6 cycles per candidate over the workload and about 14 per candidate in the cluster's mix of seven.
 * The trellis is the one quantizer unit that a 4x4 stream fills: 32 cycles per 4x4 candidate, as the engines.
+
+Plan
+----
+
+We fold the units whose operators idle most and leave the four engines and the trellis, which a 4x4 or an 8x8 stream keeps busy in every cycle. The storage that dominates the lane stays as it is. A clock gate for each word of the coefficient buffers, the decision store and the rate table would remove about 1,400 hold multiplexers, but 1,800 gated clocks over eight lanes made the cluster's bench eight times slower in release 1.0 (``rtl/rdo_quant.sv``, section Coefficient buffers), and the bench runs many times in sign-off. Moving a store into one of the seven memories would change the memory map and the ports of two units, which we judged too large a change for this release.
+
+The plan, its schedules and the latency of each fold are in ``doc/spec.rst``, section Folded units. The plan was reviewed before the RTL was merged, and its findings F1 to F5 are in ``doc/design_review.rst``. The review showed that the three folds first planned could not reach the target by the table's own estimates (F4), and that the forward LFNST fold needs no added 8x8 latency (F1), so that fold was added as the second attempt below.
+
+Attempts
+--------
+
+Each attempt was synthesized flat and taken to the floorplan step with ``make floorplan-lane``, whose ``Lane core: cells`` line gives the area that the target counts. The attempts differ only in the RTL. Attempt 1 is the RTL of commits ``3e166c7``, ``86a5659`` and ``e077518``, which is that of attempt 2 without the forward LFNST fold ``23cbf61``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Commit
+     - Folds
+     - Standard-cell area (um2)
+     - Against 9,910 um2
+   * - release 1.0
+     - ``6aff542``
+     - none
+     - 11,012.2
+     - 1,102.2 over
+   * - 1
+     - ``0fe8d4e`` with ``rtl/rdo_fwd_secondary.sv`` of ``c525aed``
+     - precompute, inverse LFNST, SSE
+     - 9,959.6
+     - 49.6 over
+   * - 2
+     - ``0fe8d4e``
+     - the three above and the forward LFNST
+     - 9,732.8
+     - 177.2 under
+
+A synthesis of release 1.0 at high effort, with the RTL unchanged, gave 10,985.5 um2 (27 um2 less), so the synthesis setting stays as it was.
+
+Before and after
+----------------
+
+The units' own figures come from syntheses that kept the folded unit apart, each against release 1.0 in the same setting. The lane's figures come from the flat synthesis and the floorplan of attempt 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, 1.0 / 1.1
+     - Registers, 1.0 / 1.1
+     - Area (um2), 1.0 / 1.1
+   * - ``rdo_quant_precompute``
+     - 14,989 / 11,497
+     - 2,771 / 2,159
+     - 2,091.1 / 1,577.2
+   * - ``rdo_inv_path`` (own logic)
+     - 12,246 / 9,494
+     - 2,476 / 2,043
+     - 1,713.8 / 1,328.3
+   * - ``rdo_fwd_secondary``
+     - 4,658 / 3,098
+     - 919 / 643
+     - 660.4 / 440.9
+   * - ``rdo_cost``
+     - 2,490 / 1,309
+     - 556 / 281
+     - 375.6 / 193.5
+   * - lane, flat synthesis (macros included)
+     - 75,530 / 66,648
+     - 16,965 / 15,369
+     - 15,369.4 / 14,090.0
+   * - lane, standard cells at the floorplan
+     -
+     -
+     - 11,012.2 / 9,732.8 (11.6% less)
+
+Throughput is unchanged for 8x8 candidates: the lane's ``workload`` run gives 256.0 cycles a candidate and the cluster's 218.5 cycles a block (220.6 in release 1.0). A stream of 4x4 blocks runs at 69.5 cycles a block, against 61.4 in release 1.0 and the limit of 103 (``tests/rdo_cluster_stream_tb.sv``).
+
+Not run at this step: timing after routing and sign-off of the folded lane, which follow in the layout of release 1.1.

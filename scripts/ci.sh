@@ -41,6 +41,9 @@ lane_stream() {
     step lane lane_equivalence make equivalence-lane
     step lane lane_slvt python3 scripts/check_slvt.py "${BUILD:-build}/lane/orfs/results/asap7/rdo_lane/base/3_3_place_gp.def"
     step lane reset_rtl bash scripts/reset_xsim.sh
+    step lane stream_bench env BENCH_JOBS=4 bash tests/run_bench.sh stream
+    step lane fold_benches bash tests/unit/run_fold_benches.sh precompute cost
+    step lane fold_bench_faults bash -c '! bash tests/unit/run_fold_benches.sh --fault precompute cost'
     step lane early_rdo_lane make early-lane
     step lane early_rdo_cluster make early-cluster
 }
@@ -56,7 +59,7 @@ cat "$out"/*.verdicts > "$out/verdicts"
 passed=$(grep -c '^PASS' "$out/verdicts")
 failed=$(grep -c '^FAIL' "$out/verdicts")
 grep '^FAIL' "$out/verdicts" | sed 's/^FAIL  /failed: /'
-expected=10
+expected=13
 if [ $((passed + failed)) -ne $expected ]; then
     echo "$((passed + failed)) of $expected steps reported"
     failed=$((failed + expected - passed - failed))
