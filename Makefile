@@ -491,28 +491,61 @@ views: views-lane views-cluster
 	else grep "^FAIL" $(VIEWS_DIR)/faults/no_spef.log; echo "check_handoff.py failed the lane's views without the SPEF, as it must"; fi
 
 # DROP REPORTS
-# One text report for each lane placement and one for the top, with a
-# summary table, from the runs of lane-ir and the cluster's whole sign-off
-# run, which this target does not start. The drop at the peak is scaled as
-# each level's limits file scales it. The script is also run once on a
-# copy of u_lane_0's report whose VSS drop reads "n/a", which it must fail.
+# One text report for each lane placement and one for the top, a summary
+# table, and the stacked drop at each placement, the top's drop at the lane
+# added to the lane's own. They come from the runs of lane-ir and the
+# cluster's whole sign-off run, which this target does not start. The drop
+# at the peak is scaled as each level's limits file scales it, and the
+# stacked drop there must stay within the specification's 3% per rail.
 IR_REPORTS ?= $(BUILD)/ir_reports
+IR_FAULTS = $(IR_REPORTS)/faults
+IR_TOP_RUN = $(BUILD)/signoff/rdo_cluster
+IR_LANE_RUNS = $(addprefix $(LANE_IR)/u_lane_,$(LANE_PLACEMENTS))
+STACKED_DROP_PCT := 3
 IR_REPORT = $(PYTHON) scripts/ir_report.py --lane-limits signoff/rdo_lane.limits.toml \
-	--top-run $(BUILD)/signoff/rdo_cluster --top-limits signoff/rdo_cluster.limits.toml
+	--top-limits signoff/rdo_cluster.limits.toml --stack-limit $(STACKED_DROP_PCT)
+
+# FAULT RUNS
+# The script must fail u_lane_0's report with its VSS drop read as "n/a",
+# and copies of the top's run whose VSS.voltage.csv is edited as below. The
+# copies link the top's other files.
+TOP_FAULT_no_rows := /^u_lane_3,/d
+TOP_FAULT_garbled := s/^\(u_lane_3,.*\),[^,]*$$/\1,0.0O9890/
+TOP_FAULT_over_budget := s/^\(u_lane_3,.*\),[^,]*$$/\1,0.020000/
+
+# $(call top_fault,NAME,WHAT IS WRONG,PATTERN OF ITS FAIL LINE)
+define top_fault
+	@mkdir -p $(IR_FAULTS)/$(1)/ir
+	@ln -s $(abspath $(IR_TOP_RUN)/report.json) $(IR_FAULTS)/$(1)/report.json
+	@ln -s $(abspath $(addprefix $(IR_TOP_RUN)/ir/,VDD.log VSS.log VDD.voltage.csv)) $(IR_FAULTS)/$(1)/ir
+	@sed '$(TOP_FAULT_$(1))' $(IR_TOP_RUN)/ir/VSS.voltage.csv > $(IR_FAULTS)/$(1)/ir/VSS.voltage.csv
+	@if $(IR_REPORT) --lane-runs $(IR_LANE_RUNS) --top-run $(IR_FAULTS)/$(1) --out $(IR_FAULTS)/$(1)_out \
+		> $(IR_FAULTS)/$(1).log 2>&1; then \
+		echo "ir_report.py passed a top run whose VSS.voltage.csv $(2)"; exit 1; fi
+	@grep "^FAIL.*$(3)" $(IR_FAULTS)/$(1).log \
+		|| { echo "ir_report.py failed a top run whose VSS.voltage.csv $(2) for another reason, see $(IR_FAULTS)/$(1).log"; exit 1; }
+	@echo "ir_report.py failed a top run whose VSS.voltage.csv $(2), as it must"
+endef
+
 .PHONY: ir-reports
 ir-reports:
 	@rm -rf $(IR_REPORTS)
-	$(IR_REPORT) --lane-runs $(addprefix $(LANE_IR)/u_lane_,$(LANE_PLACEMENTS)) --out $(IR_REPORTS)
-	@mkdir -p $(IR_REPORTS)/faults/u_lane_0
-	@ln -s $(abspath $(LANE_IR)/u_lane_0/ir) $(IR_REPORTS)/faults/u_lane_0/ir
+	$(IR_REPORT) --lane-runs $(IR_LANE_RUNS) --top-run $(IR_TOP_RUN) --out $(IR_REPORTS)
+	@mkdir -p $(IR_FAULTS)/u_lane_0
+	@ln -s $(abspath $(LANE_IR)/u_lane_0/ir) $(IR_FAULTS)/u_lane_0/ir
 	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 		[item.update(text="n/a") for item in report["checks"]["ir"]["items"] if item["name"] == "drop/VSS"]; \
 		json.dump(report, open(sys.argv[2], "w"))' \
-		$(LANE_IR)/u_lane_0/report.json $(IR_REPORTS)/faults/u_lane_0/report.json
-	@if $(IR_REPORT) --lane-runs $(IR_REPORTS)/faults/u_lane_0 --out $(IR_REPORTS)/faults/out \
-		> $(IR_REPORTS)/faults/unread_drop.log 2>&1; then \
+		$(LANE_IR)/u_lane_0/report.json $(IR_FAULTS)/u_lane_0/report.json
+	@if $(IR_REPORT) --lane-runs $(IR_FAULTS)/u_lane_0 --top-run $(IR_TOP_RUN) --out $(IR_FAULTS)/out \
+		> $(IR_FAULTS)/unread_drop.log 2>&1; then \
 		echo "ir_report.py passed a drop that reads n/a"; exit 1; \
-	else grep "^FAIL" $(IR_REPORTS)/faults/unread_drop.log; echo "ir_report.py failed a drop that reads n/a, as it must"; fi
+	else grep "^FAIL.*drop/VSS" $(IR_FAULTS)/unread_drop.log \
+		|| { echo "ir_report.py failed a drop that reads n/a for another reason, see $(IR_FAULTS)/unread_drop.log"; exit 1; }; \
+		echo "ir_report.py failed a drop that reads n/a, as it must"; fi
+	$(call top_fault,no_rows,has no rows for u_lane_3,no rows for u_lane_3)
+	$(call top_fault,garbled,reads 0.0O9890 for u_lane_3,(u_lane_3): cannot read)
+	$(call top_fault,over_budget,has u_lane_3 at 20 mV,u_lane_3 VSS: the stacked drop)
 
 # CI AND SIGN-OFF
 ci:

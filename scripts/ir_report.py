@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import json
+import math
 import os
 import re
 import sys
@@ -14,6 +16,7 @@ DROP_TEXT = re.compile(r'^(?P<pct>[0-9.eE+-]+) % \([^)]*\), (?P<mv>[0-9.eE+-]+) 
 POWER_TEXT = re.compile(r'^[0-9.]+ mW on (?P<context>.+)$')
 FEEDS_NOTE = re.compile(r'\b(?P<rail>\w+) at the (?P<count>\d+) points\b')
 SCALE = re.compile(r'^\s*ir_drop_pct\s*\*\s*(?P<factor>[0-9.]+)\s*$')
+VOLTAGE_HEADER = ['Instance', 'Terminal', 'Layer', 'X location', 'Y location', 'Voltage']
 LOG_FIGURES = {
     'supply_v': re.compile(r'^Supply voltage\s*:\s*(\S+) V$', re.M),
     'average_v': re.compile(r'^Average IR drop\s*:\s*(\S+) V$', re.M),
@@ -27,9 +30,12 @@ class ReportError(Exception):
 
 def number(text, source):
     try:
-        return float(text)
+        value = float(text)
     except (TypeError, ValueError):
-        raise ReportError(f'{source}: cannot read {text!r} as a number') from None
+        value = math.nan
+    if not math.isfinite(value):
+        raise ReportError(f'{source}: cannot read {text!r} as a number')
+    return value
 
 
 def read_json(path):
@@ -134,6 +140,66 @@ def read_run(folder, limits, label=None):
     return run
 
 
+def read_voltages(path):
+    """Each instance's rows of a voltage file, as (voltage, x, y)."""
+    if not os.path.isfile(path):
+        raise ReportError(f'{path}: missing')
+    points = {}
+    with open(path, newline='') as file:
+        lines = csv.reader(file)
+        header = next(lines, None)
+        if header is None:
+            raise ReportError(f'{path}: empty')
+        if header != VOLTAGE_HEADER:
+            raise ReportError(f'{path}: unknown header {header}, expected {VOLTAGE_HEADER}')
+        for row in lines:
+            where = f'{path}:{lines.line_num} ({row[0] if row else "blank"})'
+            if len(row) != len(VOLTAGE_HEADER):
+                raise ReportError(f'{where}: {len(row)} fields, expected {len(VOLTAGE_HEADER)}')
+            instance, _, _, x, y, voltage = row
+            # Drop the solver's escapes from names, as the sign-off command does.
+            points.setdefault(instance.replace('\\', ''), []).append(
+                (number(voltage, where), number(x, where), number(y, where)))
+    return points
+
+
+def stack(lanes, top, limit):
+    """The top's drop at each lane added to the lane's own, per rail."""
+    labels = [run['label'] for run in lanes]
+    stems = {re.sub(r'\d+$', '', label) for label in labels}
+    voltages = {}
+    for rail in RAILS:
+        path = os.path.join(top['folder'], 'ir', f'{rail}.voltage.csv')
+        voltages[rail] = read_voltages(path)
+
+        # The top's tie cells are named u_lane_N_M, so a lane must match a whole name.
+        strays = sorted(name for name in voltages[rail] if name not in labels
+                        and any(re.fullmatch(re.escape(stem) + r'\d+', name) for stem in stems))
+        if strays:
+            raise ReportError(f'{path}: {", ".join(strays)} in the top but with no lane run')
+        missing = [label for label in labels if label not in voltages[rail]]
+        if missing:
+            raise ReportError(f'{path}: no rows for {", ".join(missing)}')
+
+    rows = []
+    for run in lanes:
+        if abs(run['supply_v'] - top['supply_v']) > 1e-6:
+            raise ReportError(f'{run["folder"]}: supply of {run["supply_v"]:g} V, the top\'s {top["supply_v"]:g} V')
+        for rail in RAILS:
+            reference = top['rails'][rail]['supply_v']
+            drop, x, y = max((abs(voltage - reference), x, y) for voltage, x, y in voltages[rail][run['label']])
+            top_pct = 100 * drop / top['supply_v']
+            lane_pct = run['rails'][rail]['pct']
+            rows.append({
+                'label': run['label'], 'rail': rail, 'points': len(voltages[rail][run['label']]),
+                'x': x, 'y': y, 'top_mv': drop * 1000, 'top_pct': top_pct, 'lane_pct': lane_pct,
+                'sum_pct': top_pct + lane_pct,
+                'peak_pct': top_pct * top['factor'] + lane_pct * run['factor'],
+                'limit': limit,
+            })
+    return rows
+
+
 def table(header, rows):
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     lines = ['  '.join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip()
@@ -188,32 +254,86 @@ def summary(runs):
             + 'Each place is given in its own run\'s layout, the lane\'s for a placement.\n')
 
 
+def stacked_report(rows, lanes, top):
+    factors = sorted({top['factor']} | {run['factor'] for run in lanes})
+    scale = '/'.join(f'x{factor:g}' for factor in factors)
+    limit = rows[0]['limit']
+    header = ['Placement', 'Rail', 'Top points', 'Top mV', 'Top %', 'Lane %', 'Sum %', f'Sum % {scale}',
+              'Margin %']
+    lines = [[row['label'], row['rail'], row['points'], f'{row["top_mv"]:.2f}', f'{row["top_pct"]:.3f}',
+              f'{row["lane_pct"]:.3f}', f'{row["sum_pct"]:.3f}', f'{row["peak_pct"]:.3f}',
+              f'{limit - row["peak_pct"]:.3f}'] for row in rows]
+
+    counts = sorted({row['points'] for row in rows})
+    if counts == [1]:
+        points = ('Each lane is a single row in each of the top\'s voltage files, the voltage of the one node '
+                  'at which the solver joins all its pins of that rail. The top\'s figure for a lane is that voltage.')
+    else:
+        points = (f'Each lane has {counts[0]} to {counts[-1]} rows in each of the top\'s voltage files, '
+                  'and the top\'s figure is the worst of them.')
+    references = ' and '.join(f'{top["rails"][rail]["supply_v"]:g} V ({rail})' for rail in RAILS)
+    text = [
+        f'Stacked supply drop at every lane placement, {ESTIMATE}',
+        '',
+        f'Top            {top["folder"]}/ir/VDD.voltage.csv and VSS.voltage.csv, drop from {references}',
+        'Lane           each placement\'s own worst drop, fed at ideal points',
+        f'At the peak    the top scaled as {top["scaling"]} in {top["limits"]}, the lane as '
+        f'{lanes[0]["scaling"]} in {lanes[0]["limits"]}',
+        f'Limit          {limit:g}% of the supply per rail at the peak, margin in points of it',
+        '',
+        table(header, lines),
+        '',
+        points,
+        '',
+    ]
+    for rail in RAILS:
+        worst = max((row for row in rows if row['rail'] == rail), key=lambda row: row['peak_pct'])
+        margin = limit - worst['peak_pct']
+        text.append(f'Worst {rail}  {worst["peak_pct"]:.3f}% at {worst["label"]} at the peak '
+                    f'({worst["top_pct"]:.3f}% top at ({worst["x"]:g}, {worst["y"]:g}) and '
+                    f'{worst["lane_pct"]:.3f}% lane), {abs(margin):.3f} points {"under" if margin >= 0 else "over"} '
+                    f'{limit:g}%')
+    return '\n'.join(text) + '\n'
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--lane-runs', nargs='+', required=True, help='the lane\'s runs, one folder a placement')
     parser.add_argument('--lane-limits', required=True)
     parser.add_argument('--top-run', required=True)
     parser.add_argument('--top-limits', required=True)
+    parser.add_argument('--stack-limit', type=float, required=True,
+                        help='limit in %% of the supply on the top\'s and the lane\'s drop together, at the peak')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
     try:
-        runs = [read_run(folder, args.lane_limits, os.path.basename(os.path.normpath(folder)))
-                for folder in args.lane_runs]
-        runs.append(read_run(args.top_run, args.top_limits))
+        lanes = [read_run(folder, args.lane_limits, os.path.basename(os.path.normpath(folder)))
+                 for folder in args.lane_runs]
+        top = read_run(args.top_run, args.top_limits)
+        stacked = stack(lanes, top, args.stack_limit)
     except ReportError as error:
         print(f'FAIL {error}')
         return 1
 
+    runs = lanes + [top]
     os.makedirs(args.out, exist_ok=True)
     for run in runs:
         with open(os.path.join(args.out, f'{run["label"]}.txt'), 'w') as file:
             file.write(run_report(run))
-    text = summary(runs)
+    stacked_text = stacked_report(stacked, lanes, top)
+    with open(os.path.join(args.out, 'stacked.txt'), 'w') as file:
+        file.write(stacked_text)
+    text = summary(runs) + '\n' + stacked_text
     with open(os.path.join(args.out, 'summary.txt'), 'w') as file:
         file.write(text)
     print(text, end='')
-    return 0
+
+    over = sorted((row for row in stacked if row['peak_pct'] > row['limit']), key=lambda row: -row['peak_pct'])
+    for row in over:
+        print(f'FAIL {row["label"]} {row["rail"]}: the stacked drop at the peak is {row["peak_pct"]:.3f}%, '
+              f'above {row["limit"]:g}%')
+    return 1 if over else 0
 
 
 if __name__ == '__main__':
