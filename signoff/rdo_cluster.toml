@@ -145,3 +145,9 @@ reason = "a lane's cost stays below 2^33: lambda x rate / 256 is under 4.16e9 (l
 what = "unread_input"
 names = ["res_data[48]", "res_data[49]", "res_data[50]", "res_data[51]", "res_data[52]", "res_data[53]", "res_data[54]", "res_data[55]", "res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
 reason = "bits 63:48 of the residual tag are reserved by the interface and ignored"
+
+# OUTLINE
+# Release 1.1: 597.888 x 490.320 um, from the 1.1 lane's LEF.
+[[goal]]
+figure = "die_area_um2"
+max = 293157
