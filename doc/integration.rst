@@ -1,14 +1,14 @@
 Integration of the cluster
 ==========================
 
-The cluster ``rdo_cluster`` is a hard block of 623.808 x 507.600 um in ASAP7. It holds eight lanes of 146.448 x 231.120 um in two rows of four, the spine between the rows and 56 SRAMs inside the lanes. It runs on ``clk`` at 800 MHz and ``cfg_clk`` at 200 MHz, takes its supply from bumps over its whole area through its own M8 and M9 mesh, and has its signal pins on the west, east and north edges. The encoder chip places four clusters, one per 1080p60 stream, and each cluster has its own clocks, resets, streams and register port.
+The cluster ``rdo_cluster`` is a hard block of 597.888 x 490.320 um in ASAP7. It holds eight lanes of 139.968 x 222.480 um in two rows of four, the spine between the rows and 56 SRAMs inside the lanes. It runs on ``clk`` at 800 MHz and ``cfg_clk`` at 200 MHz, takes its supply from bumps over its whole area through its own M8 and M9 mesh, and has its signal pins on the west, east and north edges. The encoder chip places four clusters, one per 1080p60 stream, and each cluster has its own clocks, resets, streams and register port.
 
-Figures below come from the run of ``make signoff`` from a clean checkout of commit ``9ed57e7``, unless another run is named. It built and judged both levels in 11,815 s on eight threads, and 18 of its 20 steps passed (see Open items for the other two). Every run is recorded in ``runs/``, and ``runs/third_pass.rst``, section Clean run, holds this one.
+The figures are those of release 1.1, whose lane folds four units (:doc:`spec`, section Folded units). Unless another run is named, they come from the clean run of ``make signoff`` at commit ``f891255``, which ``runs/release_1_1.rst`` records. SIGNOFF_STEPS_PENDING Where release 1.0 is given for comparison, its figures come from its build at commit ``db1b12f`` (``runs/third_pass.rst``, section Release 1.0), on a cluster of 623.808 x 507.600 um with lanes of 146.448 x 231.120 um.
 
 Outline and pins
 ----------------
 
-The outline was fixed at RTL freeze as a die-area goal of both levels (``signoff/rdo_cluster.limits.toml`` and ``signoff/rdo_lane.limits.toml``). The lanes stand at the placements given in :doc:`physical`, section Rows and columns. The lower row's port edges face up and the upper row's face down, towards the spine, which spans y = 237.600 to 270.000 um.
+Release 1.1's outline is a die-area goal of each level's sign-off configuration, 293,157 um2 in ``signoff/rdo_cluster.toml`` and 31,140 um2 in ``signoff/rdo_lane.toml``. The limits files keep the goals set at release 1.0's RTL freeze (316,645 and 33,848 um2). The lanes stand at the placements given in :doc:`physical`, section Rows and columns. The lower row's port edges face up and the upper row's face down, towards the spine, which spans y = 228.960 to 261.360 um.
 
 The pins are placed by ``flow/cluster/pins.tcl`` from the groups in ``flow/cluster/config.mk``. The south edge has no pins.
 
@@ -25,29 +25,29 @@ The pins are placed by ``flow/cluster/pins.tcl`` from the groups in ``flow/clust
      - ``res_valid``, ``res_ready``, ``res_data``
      - 66
      - M4
-     - y = 239.760 to 267.840
+     - y = 231.120 to 259.200
    * - east
      - ``lvl_*``, ``rec_*``, ``cost_*``
      - 166
      - M4
-     - y = 239.760 to 267.840
+     - y = 231.120 to 259.200
    * - north, centre
      - ``clk``, ``rst_n``
      - 2
      - M5 or M7
-     - the tracks nearest x = 311.904
+     - the tracks nearest x = 298.944
    * - north, west of centre
      - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
      - 81
      - M5 and M7
-     - x = 308.232 to the centre pair
+     - x = 295.272 to the centre pair
    * - north, east of centre
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 42
      - M5 and M7
-     - the centre pair to x = 315.576
+     - the centre pair to x = 302.616
 
-The west and east pins are spread over the spine less its two port bands of 2.16 um. The 125 north pins share the central channel between columns 1 and 2, less the lanes' halos of 1.08 um, and keep 0.2 um from the M7 supply pair on the die's centre line. The chip brings these wires in from the north to a span of about 7.3 um, so its own channel north of the cluster must be planned for them.
+The west and east pins are spread over the spine less its two port bands of 2.16 um. The 125 north pins share the central channel between columns 1 and 2, less the lanes' halos of 1.08 um, and keep 0.2 um from the M7 supply pair on the die's centre line. The chip brings these wires in from the north to a span of about 7.3 um, so its own channel north of the cluster must be planned for them. The pins' counts, layers and spans are those of the routed cluster's DEF in the run.
 
 Inside the cluster, signals route on M2 to M7 and the lanes on M2 to M6. M8 and M9 hold the cluster's supply mesh across the whole die and carry no signal. The chip's signals reach the pins around the cluster's edges rather than over it.
 
@@ -59,17 +59,17 @@ Bumps and the M9 grid
 
 The cluster is fed from a bump array over its whole area. ``scripts/bump_map.py`` derives the array from the die's size, and ``flow/cluster/pdn.tcl`` places the M9 straps from the bump columns.
 
-* Bumps stand on a 50 um pitch with 16 um pads, in 13 columns and 10 rows centred on the die. The first bump is at (11.904, 28.800) um and the last at (611.904, 478.800) um.
-* VDD and VSS alternate in both directions, with VDD at the south-west corner. Each net has 65 bumps.
+* Bumps stand on a 50 um pitch with 16 um pads, in 12 columns and 10 rows centred on the die. The first bump is at (23.944, 20.160) um and the last at (573.944, 470.160) um. Release 1.0's die held 13 columns.
+* VDD and VSS alternate in both directions, with VDD at the south-west corner. Each net has 60 bumps.
 * M9 straps are vertical, 1.44 um wide, in VDD/VSS pairs every 5 um (1.06 um apart). They are the cluster's supply pins.
 * The straps stand a quarter and three quarters of the M9 pitch either side of each bump column. Under every pad at x = ``b`` the VDD straps are centred at ``b`` - 6.25, ``b`` - 1.25 and ``b`` + 3.75 um, and the VSS straps at ``b`` - 3.75, ``b`` + 1.25 and ``b`` + 6.25 um. Every pad therefore covers three straps of each net.
-* M8 straps are horizontal, 2.0 um wide, in pairs every 10 um, symmetric about the spine's centre line (y = 253.800 um). They land on the lanes' M7 supply pins, which are the feed points of each lane's own drop analysis.
+* M8 straps are horizontal, 2.0 um wide, in pairs every 10 um, symmetric about the spine's centre line (y = 245.160 um). They land on the lanes' M7 supply pins, which are the feed points of each lane's own drop analysis.
 
-The drop runs model each pad as three points 5.333 um apart along each strap of its own net under it. ``signoff/bump_sources.toml`` lists them, 585 points on each net, all on M9 (``make update-bump-sources`` writes the file and ``make check-bump-sources`` compares it with the floorplan).
+The drop runs model each pad as three points 5.333 um apart along each strap of its own net under it. ``signoff/bump_sources.toml`` lists them, 540 points on each net, all on M9 (``make update-bump-sources`` writes the file and ``make check-bump-sources`` compares it with the floorplan).
 
-The chip's bumps must land on this array. A cluster is placed so that its bump positions fall on the chip's bumps and the net of each matches. If the chip continues one 50 um checkerboard across all four clusters, the cluster's south-west bump sits on a VDD bump of the chip. Clusters side by side then stand a multiple of 100 um apart, at least 700 um from origin to origin (14 bump columns), and clusters one above the other at least 600 um (12 bump rows). A chip bump array of another pitch or phase needs a new bump map, grid and lane feed points, which means a rebuild of the top and new drop runs of the lane at its eight placements.
+The chip's bumps must land on this array. A cluster is placed so that its bump positions fall on the chip's bumps and the net of each matches. If the chip continues one 50 um checkerboard across all four clusters, the cluster's south-west bump sits on a VDD bump of the chip. Clusters side by side then stand a multiple of 100 um apart, at least 600 um from origin to origin (12 bump columns), and clusters one above the other at least 500 um (10 bump rows). Release 1.0's cluster needed 700 and 600 um. A chip bump array of another pitch or phase needs a new bump map, grid and lane feed points, which means a rebuild of the top and new drop runs of the lane at its eight placements.
 
-A mirrored cluster is the mirror image of the analysed one and drops the same, as long as every bump keeps its net. Placed MY, the cluster keeps the net of every bump position (13 columns) and swaps its west and east pins. Placed MX or R180, it swaps VDD and VSS at every position (10 rows), so the chip's checkerboard must be shifted by one bump row under it.
+A mirrored cluster is the mirror image of the analysed one and drops the same, as long as every bump keeps its net. With an even number of columns and rows, placed MY (12 columns) or MX (10 rows), the cluster swaps VDD and VSS at every bump position, so the chip's checkerboard must be shifted by one bump column or row under it. MY also swaps the west and east pins. Placed R180, it keeps the net of every position. Note that this differs from release 1.0, whose 13 columns kept every net under MY.
 
 Drop budget
 ~~~~~~~~~~~
@@ -143,9 +143,9 @@ Both clocks come from the chip, and the cluster has no clock of its own, no divi
 
 The constraints give both clocks 30 ps of setup and 10 ps of hold uncertainty, and 5% early and late derates on cells and nets (10% on the SRAMs, whose views are typical only).
 
-The cluster's tree starts at the ``clk`` pin at the north centre. It reaches the lanes' clock pins at 209.3 to 210.2 ps and the top's registers at 431.4 to 446.7 ps at SS with the parasitics estimated after the tree, against 434.4 ps at the lanes' registers (:doc:`physical`, section Clock). On the routed cluster the latest of its 142,391 clock pins is reached at 490.2 ps at SS with derates (an ``rclk`` pin of ``u_lane_7/u_inv_tile_1``), and the skew is 81.4 ps (``make flat-clock``, in ``runs/third_pass.rst``, section Flat timing and clock). The specification caps this insertion at 600 ps (``README.rst``, Targets and results). In the sign-off runs the registers at the top's ``clk`` port lie within 11.1 ps of their mean arrival, and those at the lane's clock port within 6.5 ps.
+The cluster's tree starts at the ``clk`` pin at the north centre. On the routed cluster it reaches the lanes' clock pins at 189.8 to 194.7 ps and the top's registers at 396.4 to 417.5 ps at SS, against 405.5 ps at the lanes' registers (:doc:`physical`, section Clock, which also gives the figures after the tree). On the routed cluster the latest of its 142,391 clock pins is reached at 490.2 ps at SS with derates (an ``rclk`` pin of ``u_lane_7/u_inv_tile_1``), and the skew is 81.4 ps (``make flat-clock``, in ``runs/third_pass.rst``, section Flat timing and clock). The specification caps this insertion at 600 ps (``README.rst``, Targets and results). In the sign-off runs the registers at the top's ``clk`` port lie within 11.1 ps of their mean arrival, and those at the lane's clock port within 6.5 ps.
 
-The port budgets are counted from the mean clock arrival at the cluster's registers, not from the ``clk`` pin. The chip's registers on the streams must therefore be clocked later than the cluster's ``clk`` pin by about the insertion of the cluster's registers (431.4 to 446.7 ps at SS) to see the budgets below.
+The port budgets are counted from the mean clock arrival at the cluster's registers, not from the ``clk`` pin. The chip's registers on the streams must therefore be clocked later than the cluster's ``clk`` pin by about the insertion of the cluster's registers (396.4 to 417.5 ps at SS on the routed cluster) to see the budgets below.
 
 Resets and configuration
 ------------------------
@@ -187,7 +187,7 @@ Only the six flops of the three reset synchronizers are outside the scan chains.
    * - ``scan_in[4c+k]`` to ``scan_out[4c+k]`` (``c``, ``k`` = 0 to 3)
      - ``clk``
      - chain ``k`` of ``u_lane_c``, then chain ``k`` of ``u_lane_{c+4}``
-     - twice the lane's chain, which has 4,241, 4,241, 4,241 and 4,242 flops
+     - twice the lane's chain, which has 3,842, 3,842, 3,842 and 3,843 flops
    * - ``scan_in[16]`` to ``scan_in[18]``
      - ``clk``
      - the top's ``clk`` flops, in three stripes across the spine
@@ -197,7 +197,7 @@ Only the six flops of the three reset synchronizers are outside the scan chains.
      - the top's ``cfg_clk`` flops
      - 82
 
-The lane's chain lengths come from :doc:`checks`, section Results, in the clean run. The top's come from ``runs/top_scan.rst``, on the build of ``82867ae``. In the clean run the shift simulation traced and shifted all 20 chains of the routed top with the routed lane, with no wrong bit in 8,740 shifts.
+The chain lengths come from the placement logs of both levels in the run. The lane holds 15,369 scan flops, against 16,965 in release 1.0 (4,241 and 4,242 a chain), and the top's chains are as long as in release 1.0. In the clean run the shift simulation traced and shifted all 20 chains of the routed top with the routed lane, with no wrong bit in 8,740 shifts.
 
 To shift, ``scan_en`` and ``test_mode`` are held at 1, both resets are held high and both clocks run at 10 ns. ``test_mode`` bypasses the reset synchronizers, so the reset pins reach the flops directly. It is set before a test and held through it. Each scan flop inverts (its output is ``QN``), so a chain's polarity follows its number of flops. The test program takes each chain's length and polarity from the trace of ``scripts/scan_chains.py``.
 
@@ -236,7 +236,7 @@ The hand-off views are built by ``make views`` under ``build/views/rdo_cluster``
 * SDC for each mode, ``func`` and ``shift``
 * the routed database
 
-``make lane-views`` writes the lane's LEF and Liberty alone, which the top's layout reads. Its Liberty gives the lane a clock-to-output delay of 350.3 ps at SS, 261.1 ps at TT and 209.5 ps at FF, and a clock insertion of 247.6, 191.8 and 160.5 ps, and ``scripts/check_views.py`` passes on these views.
+``make lane-views`` writes the lane's LEF and Liberty alone, which the top's layout reads. Its Liberty gives the lane a clock-to-output delay of 329.7 ps at SS, 246.4 ps at TT and 198.9 ps at FF, and a clock insertion of 233.9, 179.5 and 149.4 ps, and ``scripts/check_views.py`` passes on these views. Release 1.0's lane read 350.3, 261.1 and 209.5 ps and 247.6, 191.8 and 160.5 ps.
 
 The SRAMs are the kit's ``fakeregfile_64x64``, ``fakeram_256x64`` and ``fakeram_256x128``, which have no layout. Their cells are empty in the GDS, and the chip must merge real SRAM layouts with the same pins and supply bars. Their Liberty is typical only, which the 10% derate covers.
 

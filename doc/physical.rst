@@ -3,7 +3,7 @@ Physical design
 
 The cluster is built in two levels. The lane ``rdo_lane`` is hardened once, with its seven SRAM macros, and placed eight times in the top ``rdo_cluster``. The lanes stand in two rows of four on either side of a horizontal spine, which holds all of the top's logic and carries the job bus, the table load bus and the result chain. Every lane port lies on the lane's south edge, and both rows face the spine with that edge. The supply comes from a bump array over the whole cluster through an M8/M9 mesh.
 
-These notes give the sizes, the rules that derive them and the state of each figure. A figure marked *estimate* comes from the plan. A figure marked *run* comes from a run of the flow, named where it is given. Unless another run is named, *run* figures come from the build of ``make signoff`` on a clean checkout of commit ``33e83ee`` (``runs/third_pass.rst``), in which the lane is 146.448 x 231.120 um and the cluster 623.808 x 507.600 um. The table of region edges alone comes from the placement experiment of commit ``86e7c5c``, on a lane of 144.288 x 228.960 um, and was not run again.
+These notes give the sizes, the rules that derive them and the state of each figure. A figure marked *estimate* comes from the plan. A figure marked *run* comes from a run of the flow, named where it is given. The figures are those of release 1.1, whose lane folds four units (:doc:`spec`, section Folded units). Unless another run is named, *run* figures come from the clean run of ``make signoff`` at commit ``f891255`` (``runs/release_1_1.rst``), in which the lane is 139.968 x 222.480 um and the cluster 597.888 x 490.320 um. Where release 1.0 is given for comparison, its figures come from its build at commit ``db1b12f`` (lane 146.448 x 231.120 um, cluster 623.808 x 507.600 um), which equal those of the clean run at ``9ed57e7`` (``runs/third_pass.rst``, section Release 1.0). A few figures come from experiments made before release 1.0 that were not run again for 1.1, and each is marked where it is given.
 
 Lane
 ----
@@ -17,9 +17,10 @@ The lane core is sized from the synthesized cell area ``A``:
 
 The factor 1.18 covers scan, repair, hold buffers and the clock tree, 4,448 um2 is the area of the seven macros, and 54% is the utilization that the routed lane must reach. Widths step by 0.432 um (sites of 0.054 um and M5 tracks of 0.048 um) and heights by 2.16 um (rows of 0.27 um and M4 tracks of 0.048 um), each rounded to the nearest step, so that the lane's pins land on the top's tracks wherever the lane is placed. The die adds a margin of 2.16 um on each side.
 
-* ``A`` is 11,012 um2 (*run*), and the cells grew to 12,997 um2 by routing in the run before the factor was set, which gives the factor. The core is 142.128 x 226.800 um and the die 146.448 x 231.120 um (1:1.58). In the run of ``make signoff`` from a clean checkout of commit ``9ed57e7``, the routed lane fills 54.24% of its core (``scripts/check_utilization.py``, ``runs/third_pass.rst``, section Clean run).
-* The plan's estimate of ``A`` was about 3,900 um2, for a core of about 103 x 165 um. The lane came out at 75,523 cells at synthesis in that run, against the plan's 27,000 (``runs/mac_columns.rst``). The synthesis log counts 75,530, the seven SRAMs included, and the sign-off size check counts 75,437, buffers and ties aside.
-* The top's flow takes the lane's size from its LEF, so none of the top's figures below needs editing when the lane changes.
+* ``A`` is 9,732.8 um2 (*run*, the floorplan's ``Lane core`` line), against 11,012.2 um2 in release 1.0. The rule gives (1.18 x 9,732.8 + 4,448) / 0.54 = 29,505 um2, so the width is 135.80 um, rounded to 135.648 um (314 steps), and the height 1.6 x 135.80 = 217.27 um, rounded to 218.160 um (101 steps). Note that the height is taken from the width before rounding. The core is thus 135.648 x 218.160 um (29,593 um2) and the die 139.968 x 222.480 um (1:1.59, 31,140 um2), which is the run's outline. Release 1.0's core was 142.128 x 226.800 um and its die 146.448 x 231.120 um (1:1.58).
+* The factor was set in the run before release 1.0, in which the cells grew from 11,012 um2 at synthesis to 12,997 um2 by routing. In release 1.1 the routed lane holds 11,622.0 um2 of standard cells (fill, decap and tap cells aside), which is 1.19 times ``A``, so the folded lane grows a little more than the factor allows. It fills 54.30% of its core (``scripts/check_utilization.py`` on the routed DEF), against the 53.8% that the floorplan predicts with 1.18 and the 54.24% of release 1.0. With 1.19 the rule would give a core of 136.512 x 218.160 um, one step of 0.864 um wider.
+* The plan's estimate of ``A`` was about 3,900 um2, for a core of about 103 x 165 um, from 27,000 cells (``runs/mac_columns.rst``). The release 1.1 lane comes out at 66,641 standard cells at synthesis (the synthesis log counts 66,648, the seven SRAMs included), or 66,572 with buffers and ties aside. Release 1.0 came out at 75,523 and 75,437.
+* The top's flow takes the lane's size from its LEF, so none of its settings changes with the lane. Its floorplan log reads the 1.1 lane as 139.968 x 222.480 um.
 
 Macros
 ~~~~~~
@@ -30,17 +31,17 @@ Macros
    * - Place
      - Instances, from the south up
      - Orientation
-   * - west column, 140 um tall
+   * - west column, x = 2.160 to 18.880, y = 12.960 to 153.120
      - ``u_fwd_tile_0``, ``u_fwd_tile_1``, ``u_kernel_fwd``
      - MY, pins facing the logic
-   * - east column, 140 um tall
+   * - east column, x = 121.068 to 137.798, y = 12.960 to 153.120
      - ``u_inv_tile_0``, ``u_inv_tile_1``, ``u_kernel_inv``
      - R0, flush with the core's east edge
-   * - south centre
+   * - south centre, (61.290, 12.960) to (78.010, 54.960)
      - ``u_result``
-     - turned so that its pins face the port edge
+     - MY, upright, pins facing east towards the output ports
 
-The port registers stand in a band between the south edge and the lowest macro. Ports are on M5 along the south edge, with ``clk`` at the centre, ``job_*`` and ``load_*`` to its west and ``rst_n``, ``rpt_*``, ``fetch_*``, ``out_*``, ``idle`` and ``scan_*`` to its east. Signals route on M2 to M6.
+The places are those of the floorplan log (*run*, ``Lane macro`` lines, in um from the die's lower left corner). The result RAM stands upright because, turned by 90 degrees to face the port edge, its M4 pins had no access for the router. The 205 port registers stand in a band between the south edge and the lowest macro, below y = 10.96 um. The 240 ports are on M5 along the south edge, with ``clk`` at the centre (x = 69.996 um), 110 ports (``job_*`` and ``load_*``) to its west and 129 (``rst_n``, ``rpt_*``, ``fetch_*``, ``out_*``, ``idle`` and ``scan_*``) to its east. Signals route on M2 to M6.
 
 Cluster floorplan
 -----------------
@@ -64,10 +65,12 @@ where ``W`` and ``H`` are the lane's size, ``w`` the channel, ``e = w/2`` the ea
      - Lower left (um)
    * - ``u_lane_0`` to ``u_lane_3``
      - R0
-     - (4.752, 270.000), (160.704, 270.000), (316.656, 270.000), (472.608, 270.000)
+     - (4.752, 261.360), (154.224, 261.360), (303.696, 261.360), (453.168, 261.360)
    * - ``u_lane_4`` to ``u_lane_7``
      - MX
-     - (4.752, 6.480), (160.704, 6.480), (316.656, 6.480), (472.608, 6.480)
+     - (4.752, 6.480), (154.224, 6.480), (303.696, 6.480), (453.168, 6.480)
+
+The columns stand on a pitch of 149.472 um (``W + w``), and the spine spans y = 228.960 to 261.360 um. In release 1.0 the pitch was 155.952 um and the upper row stood at y = 270.000 um.
 
 Channel
 ~~~~~~~
@@ -96,21 +99,23 @@ The spine's height is set by its horizontal wires on M4 and M6, again at 60% of 
      - 480
    * - wires / (0.6 x 36.46 tracks per um)
      - 26.47 um
-   * - cells at 50% of the spine, with the growth factor 1.2
-     - 12.71 um
-   * - spine, with two bands, in steps of 2.16 um
+   * - cells at 50% of the spine, with the growth factor 1.2 (3,303.9 um2)
+     - 13.26 um
+   * - spine, the larger term with two bands, in steps of 2.16 um
      - 32.400 um
    * - die
-     - 623.808 x 507.600 um (0.317 mm2)
+     - 597.888 x 490.320 um (0.293 mm2)
+
+The narrower die raises the cells' term from the 12.71 um of release 1.0, but routing still sets the spine, so the spine keeps its height and the die loses 17.280 um of height and 25.920 um of width against release 1.0's 623.808 x 507.600 um (0.317 mm2).
 
 The plan's first estimate of about 30 um for the spine holds. With the plan's lane of about 103 x 165 um (*estimate*), the same rules give a die of about 468 x 387 um, above the plan's 448 x 360 um because of the lane's own margins and the half channels at the edges.
 
-Global routing of the placed spine (*run*) used 13.9% of M2, 22.6% of M4 and 20.1% of M6, and ended with 8 tracks of overflow on 8 gcell edges, each with free tracks beside it. Detailed routing cleared them.
+Global routing of the placed spine (*run*) used 14.4% of M2, 22.8% of M4 and 20.3% of M6, and ended with one track of overflow on one gcell edge, which had free tracks beside it. Detailed routing ended with no violations. In release 1.0 global routing ended with 8 tracks of overflow on 8 edges.
 
 Spine placement
 ~~~~~~~~~~~~~~~
 
-Regions follow the data flow from west to east. Every standard cell of the synthesized netlist belongs to one of them during global placement, and the regions are released afterwards, so that clock and repair buffers can be placed where they are needed. Without the ``spine`` region the global placer left 125 cells over the lanes' outlines, which the legalizer then moved by up to 255 um (*run*, that region left out).
+Regions follow the data flow from west to east. Every standard cell of the synthesized netlist belongs to one of them during global placement, and the regions are released afterwards, so that clock and repair buffers can be placed where they are needed. Without the ``spine`` region the global placer left 125 cells over the lanes' outlines, which the legalizer then moved by up to 255 um (*run* before release 1.0 with that region left out, not repeated for 1.1).
 
 .. list-table:: Regions (*run*)
    :header-rows: 1
@@ -129,16 +134,16 @@ Regions follow the data flow from west to east. Every standard cell of the synth
      - 5,486
    * - ``output``
      - the last two register stages before the east ports, found backwards
-     - east of x = 459.20 um
+     - east of x = 433.28 um
      - 8,338
    * - ``spine``
      - every other cell, the north port buffers included
      - between the two
      - 7,204
 
-A logic cell joins a group when at least half of its inputs come from the group, or when all of its loads are in it, so that a region's edge cuts buses rather than the read multiplexers behind a register bank or the enable multiplexers ahead of it. Selects and resets (nets of more than 64 pins) are not counted. The intake and output regions are sized for 30% cell density.
+A logic cell joins a group when at least half of its inputs come from the group, or when all of its loads are in it, so that a region's edge cuts buses rather than the read multiplexers behind a register bank or the enable multiplexers ahead of it. Selects and resets (nets of more than 64 pins) are not counted. The intake and output regions are sized for 30% cell density. The groups hold as many cells as in release 1.0, and only the output region's west edge moves with the narrower die (from x = 459.20 um).
 
-.. list-table:: Region edges (*run*, commit ``86e7c5c``)
+.. list-table:: Region edges (*run*, placement experiment at commit ``86e7c5c`` before release 1.0, not repeated for 1.1)
    :header-rows: 1
 
    * - Figure
@@ -157,9 +162,9 @@ A logic cell joins a group when at least half of its inputs come from the group,
      - 652 mm
      - 475 mm
 
-The ports are buffered in the placement hook, so that each buffer joins the group on its port's side. The stock timing-driven placement would strip those buffers again, so global placement is run without it. A soft blockage keeps the global placer out of the central channel, while the repair step may still put repeaters there (it did, along the north ports' wires).
+The ports are buffered in the placement hook, so that each buffer joins the group on its port's side. The stock timing-driven placement would strip those buffers again, so global placement is run without it. A soft blockage keeps the global placer out of the central channel, while the repair step may still put repeaters there. In the run it placed 152 buffers there.
 
-In the run, global placement ended at 5.5% overflow. Repair added 2,105 buffers on 1,504 nets, and no cell moved more than 0.8 um in legalization. The placement check and both supply checks passed. Each stage from the netlist to detailed placement took under 12 s on eight threads.
+In the run, global placement ended at 5.2% overflow, just above its target of 5% (5.5% in release 1.0). Repair added 2,019 buffers on 1,492 nets, and no cell moved more than 0.8 um in legalization. The placement check and both supply checks passed. Each stage from the netlist to detailed placement took under 8 s on eight threads.
 
 Pins
 ----
@@ -199,12 +204,36 @@ Clock
 
 The top's tree is built by ``flow/cluster/clock_tree.tcl`` after placement.
 
-* The trunk runs from the ``clk`` pin at the north centre down the central channel to the spine's centre, as SLVT ``BUFx12f`` buffers about every 130 um on M6 and M7 only. On M4 the router had made the east branch 8 ps slower than the west.
+* The trunk runs from the ``clk`` pin at the north centre down the central channel to the spine's centre, as SLVT ``BUFx12f`` buffers about every 130 um on M6 and M7 only (11 buffers in the run). On M4 the router had made the east branch 8 ps slower than the west, in a run before release 1.0.
 * From there, balanced branches along the spine's centre line reach four taps, one at the centre of each column.
 * Each tap drives the clock pins of the upper and the lower lane of its column directly.
-* The column's registers, its boundary registers among them, hang on the same tap through a chain of ``BUFx2`` buffers. The chain's length is set after the tree is built, from the lane's mean register arrival that the lane's timing views record, so that the top's registers are clocked with the lanes' registers rather than with the lane's latest SRAM pin. A stage takes about 19 ps, so a column lands within about 10 ps of its target. With ``BUFx4`` stages of 26 ps, 525 registers were more than 15 ps away.
+* The column's registers, its boundary registers among them, hang on the same tap through a chain of ``BUFx2`` buffers. The chain's length is set after the tree is built, from the lane's mean register arrival that the lane's timing views record, so that the top's registers are clocked with the lanes' registers rather than with the lane's latest SRAM pin. A stage takes about 19 ps (18.5 to 19.2 ps in the run, where every column's chain went from 10 stages to 5), so a column lands within about 10 ps of its target. With ``BUFx4`` stages of 26 ps, 525 registers were more than 15 ps away, in a run before release 1.0.
 
-At SS, with parasitics estimated after the tree, the lane clock pins are reached at 209.3 to 210.2 ps and the top's registers at 431.4 to 446.7 ps, against 434.4 ps at the lanes' registers (the pins' mean plus the lane's 224.6 ps). At FF the top's registers lead the lanes' by about 17 ps on average (275.5 against 292.6 ps). The budgets hold at SS only, and hold at FF is repaired against the fast views.
+.. list-table:: Clock arrival at SS (*run*)
+   :header-rows: 1
+
+   * - Figure
+     - After the tree, parasitics estimated
+     - Routed, extracted wires
+     - Release 1.0 after the tree
+   * - lane clock pins
+     - 204.9 to 205.6 ps
+     - 189.8 to 194.7 ps
+     - 209.3 to 210.2 ps
+   * - lanes' registers (pins' mean plus the lane's own)
+     - 418.7 ps (plus 213.4 ps)
+     - 405.5 ps (plus 213.4 ps)
+     - 434.4 ps (plus 224.6 ps)
+   * - top registers, 6,583
+     - 415.5 to 434.5 ps, mean 421.8 ps
+     - 396.4 to 417.5 ps, mean 407.4 ps
+     - 431.4 to 446.7 ps
+   * - top registers more than 15 ps from the lanes'
+     - 8
+     - none
+     - none
+
+The figures after the tree come from ``cts_post.tcl``, and the routed ones from ``final_post.tcl``, which measures the same tree again on the extracted wires. After the tree, 8 of the top's registers miss the 15 ps budget by up to 0.8 ps, so the hook reports it as missed. On the routed cluster every register meets it. At FF the top's registers lead the lanes' by about 14 ps on average after the tree (264.6 against 278.4 ps) and 13 ps when routed (257.0 against 270.1 ps), against 17 ps in release 1.0. The budgets hold at SS only, and hold at FF is repaired against the fast views.
 
 .. list-table:: Clock budgets at SS
    :header-rows: 1
@@ -275,21 +304,21 @@ Static drop scales with current, so the 3% per rail at 1.25 times the workload's
      - 0.5%
      - 0.625%
 
-The drop is judged by the sign-off command's ``ir`` check at each level: the lane at each of its eight placements, fed at the points below, and the top from the bumps, with each lane's current from its own run. Both passed in the run of ``make signoff`` at ``9ed57e7`` (:doc:`integration`, section Drop budget). The platform gives M8 and M9 no resistance, so the flow's own final report sets them with ``set_layer_rc`` (8.4e-3 and 8.9e-3 from the extraction rules).
+The drop is judged by the sign-off command's ``ir`` check at each level: the lane at each of its eight placements, fed at the points below, and the top from the bumps, with each lane's current from its own run. Release 1.1's sign-off of both levels has not finished at this writing. Both passed in release 1.0's build at ``db1b12f`` (:doc:`integration`, section Drop budget). The platform gives M8 and M9 no resistance, so the flow's own final report sets them with ``set_layer_rc`` (8.4e-3 and 8.9e-3 from the extraction rules).
 
 Bumps
 ~~~~~
 
 ``scripts/bump_map.py`` writes the bump map from the die's size. Bumps stand on a 50 um pitch in as many columns and rows as fit with the whole 16 um pad inside the die, centred on it. VDD and VSS alternate in both directions, VDD at the south-west corner. The M9 pairs are placed so that straps stand a quarter and three quarters of the M9 pitch either side of every bump column, which puts three straps of the pad's own net under every pad. Each pad is modelled by three points, 5.3 um apart, along each strap of its own net under it. These points are the ``[power] sources`` of the sign-off configuration. The script fails when a pad covers fewer than two straps of its net.
 
-On the die of 623.808 x 507.600 um this gives 13 columns and 10 rows, 65 bumps of each net, and 585 source points of each net (*run*). With the lanes' current, the first grid (1.6 um straps of M8 and M9 every 10 um) dropped 2.384% against the top's 1.9% (``runs/second_pass.rst``). The present one drops 1.724% on VSS and 1.645% on VDD in the run of ``make signoff`` at ``9ed57e7`` (``runs/third_pass.rst``, section Clean run).
+On the die of 597.888 x 490.320 um this gives 12 columns and 10 rows, 60 bumps of each net, and 540 source points of each net (*run*), against 13 columns, 65 bumps and 585 points on release 1.0's die. With the lanes' current, the first grid (1.6 um straps of M8 and M9 every 10 um) dropped 2.384% against the top's 1.9% (``runs/second_pass.rst``). The present one dropped 1.724% on VSS and 1.645% on VDD on release 1.0's die, in its build at ``db1b12f`` (``runs/third_pass.rst``, section Release 1.0).
 
 Lane feed points
 ~~~~~~~~~~~~~~~~
 
 ``scripts/lane_feeds.py`` takes the V7 vias where the cluster's M8 straps land on a lane's M7 straps, moves them into the lane's own frame (undoing R0 or MX) and checks each against the lane's M7 pins. These are the feed points of the lane's own drop analysis at that placement. The script also lists the bumps over the lane in the lane's frame, and fails when a lane gets no feed on a net.
 
-Each lane gets 1,196 feeds on each net (*run*, ``signoff/lane_feeds``). The feed points form two sets, one for each row, because the lower row is placed MX. The bump array lies differently over every column (the first bump stands 7.152, 1.200, 45.248 and 39.296 um from the lane's west edge in columns 0 to 3), and its net swaps from one column to the next and between the rows. The lane's drop is therefore analysed at all eight placements.
+Each lane gets 1,100 feeds on each net (*run*, ``signoff/lane_feeds``), against 1,196 in release 1.0. The feed points form two sets, one for each row, because the lower row is placed MX. The bump array lies differently over every column, and its net swaps from one column to the next and between the rows. In the lane's frame the first bump stands at x = 19.192, 19.720, 20.248 and 20.776 um in columns 0 to 3, and y = 8.800 um. It is VSS, VDD, VSS and VDD in the upper row and the opposite in the lower row. Three bump pitches exceed the column pitch by 0.528 um, so the offsets differ far less than release 1.0's (7.152, 1.200, 45.248 and 39.296 um). The lane's drop is still analysed at all eight placements.
 
 Flow
 ----
@@ -333,4 +362,4 @@ The top's flow is the stock flow with hooks in ``flow/cluster``.
      - after detailed placement
      - placement check, supply check of both nets, placed DEF
 
-The clock tree hooks (``cts_pre.tcl``, ``cts_post.tcl`` with ``clock_tree.tcl``) and the final report hooks (``final_pre.tcl``, ``final_post.tcl``) follow these. The sign-off runs of both levels, from the run of ``make signoff`` at ``9ed57e7``, are in ``runs/third_pass.rst``, section Clean run.
+The clock tree hooks (``cts_pre.tcl``, ``cts_post.tcl`` with ``clock_tree.tcl``) and the final report hooks (``final_pre.tcl``, ``final_post.tcl``) follow these. The sign-off runs of both levels, from the clean run of ``make signoff`` at ``f891255``, are in ``runs/release_1_1.rst``.

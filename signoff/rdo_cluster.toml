@@ -147,7 +147,7 @@ names = ["res_data[48]", "res_data[49]", "res_data[50]", "res_data[51]", "res_da
 reason = "bits 63:48 of the residual tag are reserved by the interface and ignored"
 
 # OUTLINE
-# Release 1.1: 597.888 x 490.320 um, from the 1.1 lane's LEF.
+# Release 1.1: 597.888 x 490.320 um (293,156.5 um2), from the 1.1 lane's LEF.
 [[goal]]
 figure = "die_area_um2"
 max = 293157

@@ -82,8 +82,8 @@ text = ["cost_sum[38:33] != '0 ? COST_MAX"]
 reason = "a lane's cost stays below 2^33: lambda x rate / 256 is under 4.16e9 (lambda below 2^24, rate at most 63,376), and the SSE is under 4.24e9, because the inverse transform scales a block's root sum of squares by at most 181.2^2 / 2^17, its input is at most 48 values of 16 bits with LFNST and within 4,096 of each forward coefficient without, and samples lie within -1024 to 1023"
 
 # OUTLINE
-# Release 1.1: 139.968 x 222.480 um, the die that the floorplan's sizing
+# Release 1.1: 139.968 x 222.480 um (31,140.1 um2), the die that the floorplan's sizing
 # rule gives the folded lane at its RTL freeze.
 [[goal]]
 figure = "die_area_um2"
-max = 31140
+max = 31141
