@@ -3,12 +3,12 @@ Integration of the cluster
 
 The cluster ``rdo_cluster`` is a hard block of 597.888 x 490.320 um in ASAP7. It holds eight lanes of 139.968 x 222.480 um in two rows of four, the spine between the rows and 56 SRAMs inside the lanes. It runs on ``clk`` at 800 MHz and ``cfg_clk`` at 200 MHz, takes its supply from bumps over its whole area through its own M8 and M9 mesh, and has its signal pins on the west, east and north edges. The encoder chip places four clusters, one per 1080p60 stream, and each cluster has its own clocks, resets, streams and register port.
 
-The figures are those of release 1.1, whose lane folds four units (:doc:`spec`, section Folded units). Unless another run is named, they come from the clean run of ``make signoff`` at commit ``f891255``, which ``runs/release_1_1.rst`` records. SIGNOFF_STEPS_PENDING Where release 1.0 is given for comparison, its figures come from its build at commit ``db1b12f`` (``runs/third_pass.rst``, section Release 1.0), on a cluster of 623.808 x 507.600 um with lanes of 146.448 x 231.120 um.
+The figures are those of release 1.1, whose lane folds four units (:doc:`spec`, section Folded units). Unless another run is named, they come from the clean run of ``make signoff`` at commit ``3d4ff43``, which ``runs/release_1_1.rst`` records. The first clean run, at ``f891255``, built the same layout and stopped after the lane's sign-off failed its die-area goal, which was 0.08 um2 below the die (``3d4ff43`` raised it). In the run at ``3d4ff43``, 19 of the 20 steps passed, and the cluster's sign-off ended SIGNOFF OPEN (see Open items). Where release 1.0 is given for comparison, its figures come from its build at commit ``db1b12f`` (``runs/third_pass.rst``, section Release 1.0), on a cluster of 623.808 x 507.600 um with lanes of 146.448 x 231.120 um.
 
 Outline and pins
 ----------------
 
-Release 1.1's outline is a die-area goal of each level's sign-off configuration, 293,157 um2 in ``signoff/rdo_cluster.toml`` and 31,140 um2 in ``signoff/rdo_lane.toml``. The limits files keep the goals set at release 1.0's RTL freeze (316,645 and 33,848 um2). The lanes stand at the placements given in :doc:`physical`, section Rows and columns. The lower row's port edges face up and the upper row's face down, towards the spine, which spans y = 228.960 to 261.360 um.
+Release 1.1's outline is a die-area goal of each level's sign-off configuration, 293,157 um2 in ``signoff/rdo_cluster.toml`` (the die is 293,156.4 um2) and 31,141 um2 in ``signoff/rdo_lane.toml`` (the die is 31,140.1 um2). The limits files keep the goals set at release 1.0's RTL freeze (316,645 and 33,848 um2). The lanes stand at the placements given in :doc:`physical`, section Rows and columns. The lower row's port edges face up and the upper row's face down, towards the spine, which spans y = 228.960 to 261.360 um.
 
 The pins are placed by ``flow/cluster/pins.tcl`` from the groups in ``flow/cluster/config.mk``. The south edge has no pins.
 
@@ -69,7 +69,7 @@ The drop runs model each pad as three points 5.333 um apart along each strap of 
 
 The chip's bumps must land on this array. A cluster is placed so that its bump positions fall on the chip's bumps and the net of each matches. If the chip continues one 50 um checkerboard across all four clusters, the cluster's south-west bump sits on a VDD bump of the chip. Clusters side by side then stand a multiple of 100 um apart, at least 600 um from origin to origin (12 bump columns), and clusters one above the other at least 500 um (10 bump rows). Release 1.0's cluster needed 700 and 600 um. A chip bump array of another pitch or phase needs a new bump map, grid and lane feed points, which means a rebuild of the top and new drop runs of the lane at its eight placements.
 
-A mirrored cluster is the mirror image of the analysed one and drops the same, as long as every bump keeps its net. With an even number of columns and rows, placed MY (12 columns) or MX (10 rows), the cluster swaps VDD and VSS at every bump position, so the chip's checkerboard must be shifted by one bump column or row under it. MY also swaps the west and east pins. Placed R180, it keeps the net of every position. Note that this differs from release 1.0, whose 13 columns kept every net under MY.
+A mirrored cluster is the mirror image of the analysed one and drops the same, as long as every bump keeps its net. The array has an even number of columns (12) and rows (10), so a cluster placed MY or MX swaps VDD and VSS at every bump position, and the chip's checkerboard must be shifted by one bump column or row under it. MY also swaps the west and east pins. Placed R180, the cluster keeps the net of every position. Note that this differs from release 1.0, whose 13 columns kept every net under MY.
 
 Drop budget
 ~~~~~~~~~~~
@@ -102,23 +102,25 @@ The two shares add up to the whole 3%, so none of it is left to the chip. The dr
      - VDD
      - VSS
      - At 1.25 times the power
-   * - top
-     - whole sign-off run
-     - 1.645%
-     - 1.724%
-     - 2.156% (worst rail)
    * - lane, upper row and lower row
      - power and drop at each of the eight placements
-     - 0.273% and 0.274%
-     - 0.296% and 0.298%
-     - 0.373% (worst rail)
+     - 0.322% and 0.317%
+     - 0.320% and 0.322%
+     - 0.402% (worst rail)
+   * - top
+     - whole sign-off run
+     - 1.569%
+     - 1.846%
+     - 2.307% (worst rail)
 
-Both levels pass. The top's row comes from its sign-off in the clean run (``runs/third_pass.rst``, section Clean run), with the worst VDD point in ``u_lane_6`` at (390.6, 122.0) um and the worst VSS point in ``u_lane_1`` at (233.7, 385.6) um. The lane's row comes from ``make lane-ir`` and ``make ir-reports`` on the same build, with 1,196 feed points at each placement (``runs/ir_placements.rst``).
+The lane passes at every placement. Its row comes from ``make lane-ir`` in the run, with 1,100 feed points on each net at each placement, and the four placements of a row read the same. The worst points lie on the lane's west edge, beside the forward tile RAMs (VDD at ``clkbuf_sram_u_fwd_tile_1``, (15.498, 62.37) um, and VSS at ``clkbuf_sram_u_fwd_tile_0``, (15.444, 41.58) um). Release 1.0's lane read 0.273% and 0.274% on VDD, 0.296% and 0.298% on VSS, and 0.373% at 1.25 times the power, with 1,196 feed points.
+
+The top passes with 0.068 points to spare at 1.25 times the power, against 0.219 in release 1.0 (1.645% on VDD, 1.724% on VSS, 2.156% at 1.25 times). Its worst VDD point lies in ``u_lane_0`` at (76.0, 372.6) um and its worst VSS point in ``u_lane_4`` at (75.1, 117.7) um, both in column 0. ``make ir-reports`` adds the two levels at each placement, since a lane's cells see the top's drop at the lane plus the lane's own. On release 1.0's layout the worst sums at 1.25 times the power were 2.526% on VSS at ``u_lane_1`` and 2.399% on VDD at ``u_lane_6``, against the specification's 3% (``runs/ir_placements.rst``, section Stacked drop at each placement). In release 1.1 the worst sums are 2.710% on VSS at ``u_lane_4`` (0.290 points under 3%) and 2.363% on VDD at ``u_lane_0`` (``make ir-reports``, ``stacked.txt``).
 
 Power
 ~~~~~
 
-On the workload run at SS (0.63 V), the top's whole sign-off run read 456.17 mW for the cluster, each lane taking the 55.93 mW of its own run. Four clusters thus draw about 1.82 W on this workload. The SRAMs' power in these runs is that of the specification's ``macro_mw`` in ``signoff/rdo_lane.limits.toml`` added to their Liberty figures.
+On the workload run at SS (0.63 V), the lane's whole sign-off run reads 54.16 mW, against 55.93 mW in release 1.0. The cluster's whole sign-off run reads 441.91 mW, each lane taking the 54.16 mW of its own run, so four clusters draw about 1.77 W on this workload (456.17 mW and 1.82 W in release 1.0). The SRAMs' power in these runs is that of the specification's ``macro_mw`` in ``signoff/rdo_lane.limits.toml`` added to their Liberty figures.
 
 Clocks
 ------
@@ -143,7 +145,9 @@ Both clocks come from the chip, and the cluster has no clock of its own, no divi
 
 The constraints give both clocks 30 ps of setup and 10 ps of hold uncertainty, and 5% early and late derates on cells and nets (10% on the SRAMs, whose views are typical only).
 
-The cluster's tree starts at the ``clk`` pin at the north centre. On the routed cluster it reaches the lanes' clock pins at 189.8 to 194.7 ps and the top's registers at 396.4 to 417.5 ps at SS, against 405.5 ps at the lanes' registers (:doc:`physical`, section Clock, which also gives the figures after the tree). On the routed cluster the latest of its 142,391 clock pins is reached at 490.2 ps at SS with derates (an ``rclk`` pin of ``u_lane_7/u_inv_tile_1``), and the skew is 81.4 ps (``make flat-clock``, in ``runs/third_pass.rst``, section Flat timing and clock). The specification caps this insertion at 600 ps (``README.rst``, Targets and results). In the sign-off runs the registers at the top's ``clk`` port lie within 11.1 ps of their mean arrival, and those at the lane's clock port within 6.5 ps.
+The cluster's tree starts at the ``clk`` pin at the north centre. On the routed cluster it reaches the lanes' clock pins at 189.8 to 194.7 ps and the top's registers at 396.4 to 417.5 ps at SS, against 405.5 ps at the lanes' registers (:doc:`physical`, section Clock, which also gives the figures after the tree). Inside the lane, the mean register arrival is 235.0 ps at SS in the lane's sign-off run, and the registers at its clock port lie within 7.1 ps of their mean arrival at every corner (4.0 ps at SS), against 6.5 ps in release 1.0.
+
+On the routed cluster the latest of its 129,623 clock pins is reached at 467.7 ps at SS with derates, and the skew is 79.3 ps, set by an ``rclk`` pin of ``u_lane_6/u_inv_tile_1`` (``make flat-clock``). Release 1.0 read 490.2 and 81.4 ps on 142,391 pins. The specification caps this insertion at 600 ps (``README.rst``, Targets and results). In the cluster's sign-off run the registers at the top's ``clk`` port lie within 8.6 ps of their mean arrival (11.1 ps in release 1.0).
 
 The port budgets are counted from the mean clock arrival at the cluster's registers, not from the ``clk`` pin. The chip's registers on the streams must therefore be clocked later than the cluster's ``clk`` pin by about the insertion of the cluster's registers (396.4 to 417.5 ps at SS on the routed cluster) to see the budgets below.
 
@@ -197,7 +201,7 @@ Only the six flops of the three reset synchronizers are outside the scan chains.
      - the top's ``cfg_clk`` flops
      - 82
 
-The chain lengths come from the placement logs of both levels in the run. The lane holds 15,369 scan flops, against 16,965 in release 1.0 (4,241 and 4,242 a chain), and the top's chains are as long as in release 1.0. In the clean run the shift simulation traced and shifted all 20 chains of the routed top with the routed lane, with no wrong bit in 8,740 shifts.
+The chain lengths come from the placement logs of both levels in the run. The lane holds 15,369 scan flops, against 16,965 in release 1.0 (4,241 and 4,242 a chain), and the top's chains are as long as in release 1.0. In the run the shift simulation traced and shifted all 20 chains of the routed top with the routed lane, with no wrong bit in 7,942 shifts (8,740 in release 1.0, with longer lane chains).
 
 To shift, ``scan_en`` and ``test_mode`` are held at 1, both resets are held high and both clocks run at 10 ns. ``test_mode`` bypasses the reset synchronizers, so the reset pins reach the flops directly. It is set before a test and held through it. Each scan flop inverts (its output is ``QN``), so a chain's polarity follows its number of flops. The test program takes each chain's length and polarity from the trace of ``scripts/scan_chains.py``.
 
@@ -224,9 +228,9 @@ Timing is judged at three corners.
    * - FF (fast)
      - setup and hold in both modes. Hold is tightest here.
 
-The top's layout reads the lane's slow and fast views. Sign-off timed both modes at all three corners. The top's whole run read setup +141.8 ps at SS and hold +6.8 ps at FF with the lanes by their views, and the flat cluster read setup +45.14 ps at SS and hold +3.13 ps at FF in ``func``.
+The top's layout reads the lane's slow and fast views. Sign-off timed both modes at all three corners. The lane's whole run reads setup +61.9 ps at SS and hold +7.2 ps at FF, against +45.3 and +6.9 ps in release 1.0. The cluster's whole run reads setup +144.3 ps at SS and hold +7.3 ps at FF with the lanes by their views (+141.8 and +6.8 ps in release 1.0). The flat cluster reads setup +61.79 ps at SS and hold +7.24 ps at FF in ``func`` (``make flat-timing``), against +45.14 and +3.13 ps in release 1.0.
 
-The hand-off views are built by ``make views`` under ``build/views/rdo_cluster`` and ``build/views/rdo_lane``, and the target passed in the clean run. They are, for the cluster and for the lane:
+The hand-off views are built by ``make views`` under ``build/views/rdo_cluster`` and ``build/views/rdo_lane``. The target passed in the run, as in release 1.0's. The views are, for the cluster and for the lane:
 
 * GDS, the lanes merged into the cluster's
 * LEF abstract
@@ -287,10 +291,12 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF. 
 Open items
 ----------
 
-The cluster is not signed off. In the clean run the lane's sign-off ended SIGNOFF PASS and the top's ended SIGNOFF OPEN, with 28 checks passed and only its ``drc`` row open. ``signoff/pending`` lists that row as a fault of the sign-off command. Release 1.0 comes from the routed databases built at commit ``db1b12f``, whose release runs end SIGNOFF PASS for the lane and SIGNOFF FAIL for the cluster, on that row alone (``runs/third_pass.rst``, section Release 1.0).
+The cluster is not signed off. In release 1.1's run at ``3d4ff43`` the lane's sign-off ended SIGNOFF PASS with 28 checks passed, and the cluster's ended SIGNOFF OPEN, with 28 checks passed and only its ``drc`` row open, which ``signoff/pending`` lists as a fault of the sign-off command. In the first run, at ``f891255``, the lane's sign-off ended SIGNOFF FAIL on its ``goals`` row alone, because the die of 31,140.08 um2 exceeded the goal of 31,140 um2, and the run was stopped during the cluster's sign-off, whose ``levels`` check needs a passing lane.
 
-The top's DRC fails on M4.W.3 with 40,084 markers, every one over one of the 56 SRAMs inside the lanes. The deck ran on 643 of the die's 3,213 windows. It reads the lanes' GDS without the SRAMs' LEF pins, so the vias onto the SRAMs' M4 supply bars stand alone. ``make check-drc-macros`` confirms that every marker lies over an SRAM, and the lane's own DRC has none. Real SRAM layouts carry the bars under these vias.
+Release 1.0 comes from the routed databases built at commit ``db1b12f``, whose release runs end SIGNOFF PASS for the lane and SIGNOFF FAIL for the cluster, on that row alone (``runs/third_pass.rst``, section Release 1.0).
 
-Besides the top's sign-off, the only step of the clean run that failed was the fault run of the bump map check. Its fault was too weak for the check to fail on, and it was replaced in commit ``db1b12f`` (``runs/third_pass.rst``, section Bump map fault run).
+The top's DRC fails on M4.W.3 with 32,722 markers, every one over one of the 56 SRAMs inside the lanes. The deck ran on 600 of the die's 3,000 windows (40,084 markers on 643 of 3,213 windows in release 1.0). It reads the lanes' GDS without the SRAMs' LEF pins, so the vias onto the SRAMs' M4 supply bars stand alone. ``make check-drc-macros`` confirms that every marker lies over an SRAM, and the lane's own DRC has none. Real SRAM layouts carry the bars under these vias.
+
+In release 1.0's clean run at ``9ed57e7`` the only other step that failed was the fault run of the bump map check. Its fault was too weak for the check to fail on, and it was replaced in commit ``db1b12f`` (``runs/third_pass.rst``, section Bump map fault run). In release 1.1's run the bump sources and lane feeds matched the committed files, and the bump map and lane feed checks failed their fault runs as they must.
 
 The sign-off configuration differs from the SDC on the scan and register ports. ``signoff/rdo_cluster.toml`` asks 40% for the scan ports in ``func`` and for every port in ``shift``, while the SDC gives ``scan_in[19]``, ``scan_out[19]`` and the register port 45% of the ``cfg_clk`` period in both modes. The table above gives the SDC's figures, which are what the timer reads.

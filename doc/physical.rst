@@ -3,7 +3,7 @@ Physical design
 
 The cluster is built in two levels. The lane ``rdo_lane`` is hardened once, with its seven SRAM macros, and placed eight times in the top ``rdo_cluster``. The lanes stand in two rows of four on either side of a horizontal spine, which holds all of the top's logic and carries the job bus, the table load bus and the result chain. Every lane port lies on the lane's south edge, and both rows face the spine with that edge. The supply comes from a bump array over the whole cluster through an M8/M9 mesh.
 
-These notes give the sizes, the rules that derive them and the state of each figure. A figure marked *estimate* comes from the plan. A figure marked *run* comes from a run of the flow, named where it is given. The figures are those of release 1.1, whose lane folds four units (:doc:`spec`, section Folded units). Unless another run is named, *run* figures come from the clean run of ``make signoff`` at commit ``f891255`` (``runs/release_1_1.rst``), in which the lane is 139.968 x 222.480 um and the cluster 597.888 x 490.320 um. Where release 1.0 is given for comparison, its figures come from its build at commit ``db1b12f`` (lane 146.448 x 231.120 um, cluster 623.808 x 507.600 um), which equal those of the clean run at ``9ed57e7`` (``runs/third_pass.rst``, section Release 1.0). A few figures come from experiments made before release 1.0 that were not run again for 1.1, and each is marked where it is given.
+These notes give the sizes, the rules that derive them and the state of each figure. A figure marked *estimate* comes from the plan. A figure marked *run* comes from a run of the flow, named where it is given. The figures are those of release 1.1, whose lane folds four units (:doc:`spec`, section Folded units). Unless another run is named, *run* figures come from the clean run of ``make signoff`` at commit ``3d4ff43`` (``runs/release_1_1.rst``), in which the lane is 139.968 x 222.480 um and the cluster 597.888 x 490.320 um. The first clean run, at ``f891255``, built the same layout to the last digit of every figure below and stopped after the lane's sign-off, whose die-area goal was set 0.08 um2 too low. Where release 1.0 is given for comparison, its figures come from its build at commit ``db1b12f`` (lane 146.448 x 231.120 um, cluster 623.808 x 507.600 um), which equal those of the clean run at ``9ed57e7`` (``runs/third_pass.rst``, section Release 1.0). A few figures come from experiments made before release 1.0 that were not run again for 1.1, and each is marked where it is given.
 
 Lane
 ----
@@ -17,9 +17,10 @@ The lane core is sized from the synthesized cell area ``A``:
 
 The factor 1.18 covers scan, repair, hold buffers and the clock tree, 4,448 um2 is the area of the seven macros, and 54% is the utilization that the routed lane must reach. Widths step by 0.432 um (sites of 0.054 um and M5 tracks of 0.048 um) and heights by 2.16 um (rows of 0.27 um and M4 tracks of 0.048 um), each rounded to the nearest step, so that the lane's pins land on the top's tracks wherever the lane is placed. The die adds a margin of 2.16 um on each side.
 
-* ``A`` is 9,732.8 um2 (*run*, the floorplan's ``Lane core`` line), against 11,012.2 um2 in release 1.0. The rule gives (1.18 x 9,732.8 + 4,448) / 0.54 = 29,505 um2, so the width is 135.80 um, rounded to 135.648 um (314 steps), and the height 1.6 x 135.80 = 217.27 um, rounded to 218.160 um (101 steps). Note that the height is taken from the width before rounding. The core is thus 135.648 x 218.160 um (29,593 um2) and the die 139.968 x 222.480 um (1:1.59, 31,140 um2), which is the run's outline. Release 1.0's core was 142.128 x 226.800 um and its die 146.448 x 231.120 um (1:1.58).
+* ``A`` is 9,732.8 um2 (*run*, the floorplan's ``Lane core`` line), against 11,012.2 um2 in release 1.0. The rule gives (1.18 x 9,732.8 + 4,448) / 0.54 = 29,505 um2, so the width is 135.80 um, rounded to 135.648 um (314 steps), and the height 1.6 x 135.80 = 217.27 um, rounded to 218.160 um (101 steps). Note that the height is taken from the width before rounding. The core is thus 135.648 x 218.160 um (29,593 um2) and the die 139.968 x 222.480 um (1:1.59, 31,140.1 um2), which is the run's outline. Release 1.0's core was 142.128 x 226.800 um and its die 146.448 x 231.120 um (1:1.58).
 * The factor was set in the run before release 1.0, in which the cells grew from 11,012 um2 at synthesis to 12,997 um2 by routing. In release 1.1 the routed lane holds 11,622.0 um2 of standard cells (fill, decap and tap cells aside), which is 1.19 times ``A``, so the folded lane grows a little more than the factor allows. It fills 54.30% of its core (``scripts/check_utilization.py`` on the routed DEF), against the 53.8% that the floorplan predicts with 1.18 and the 54.24% of release 1.0. With 1.19 the rule would give a core of 136.512 x 218.160 um, one step of 0.864 um wider.
-* The plan's estimate of ``A`` was about 3,900 um2, for a core of about 103 x 165 um, from 27,000 cells (``runs/mac_columns.rst``). The release 1.1 lane comes out at 66,641 standard cells at synthesis (the synthesis log counts 66,648, the seven SRAMs included), or 66,572 with buffers and ties aside. Release 1.0 came out at 75,523 and 75,437.
+* Of the routed lane's 74,951 standard cells, 3,483 (4.6%) are SLVT, against the limit of 32% (``scripts/check_slvt.py``) and 4.0% in release 1.0.
+* The plan's estimate of ``A`` was about 3,900 um2, for a core of about 103 x 165 um, from 27,000 cells (``runs/mac_columns.rst``). The release 1.1 lane comes out at 66,641 standard cells at synthesis. The synthesis log counts 66,648, the seven SRAMs included, and the sign-off size check counts 66,573, buffers and ties aside. Release 1.0 came out at 75,523 and 75,437.
 * The top's flow takes the lane's size from its LEF, so none of its settings changes with the lane. Its floorplan log reads the 1.1 lane as 139.968 x 222.480 um.
 
 Macros
@@ -164,7 +165,7 @@ A logic cell joins a group when at least half of its inputs come from the group,
 
 The ports are buffered in the placement hook, so that each buffer joins the group on its port's side. The stock timing-driven placement would strip those buffers again, so global placement is run without it. A soft blockage keeps the global placer out of the central channel, while the repair step may still put repeaters there. In the run it placed 152 buffers there.
 
-In the run, global placement ended at 5.2% overflow, just above its target of 5% (5.5% in release 1.0). Repair added 2,019 buffers on 1,492 nets, and no cell moved more than 0.8 um in legalization. The placement check and both supply checks passed. Each stage from the netlist to detailed placement took under 8 s on eight threads.
+In the run, global placement ended at 5.2% overflow, just above its target of 5% (5.5% in release 1.0). Repair added 2,019 buffers on 1,492 nets, and no cell moved more than 0.8 um in legalization. The placement check and both supply checks passed. Each stage from the netlist to detailed placement took under 8 s on eight threads. In the routed top, 968 of the 26,811 standard cells (3.6%) are SLVT (``scripts/check_slvt.py``), against 5.6% in release 1.0.
 
 Pins
 ----
@@ -304,14 +305,14 @@ Static drop scales with current, so the 3% per rail at 1.25 times the workload's
      - 0.5%
      - 0.625%
 
-The drop is judged by the sign-off command's ``ir`` check at each level: the lane at each of its eight placements, fed at the points below, and the top from the bumps, with each lane's current from its own run. Release 1.1's sign-off of both levels has not finished at this writing. Both passed in release 1.0's build at ``db1b12f`` (:doc:`integration`, section Drop budget). The platform gives M8 and M9 no resistance, so the flow's own final report sets them with ``set_layer_rc`` (8.4e-3 and 8.9e-3 from the extraction rules).
+The drop is judged by the sign-off command's ``ir`` check at each level: the lane at each of its eight placements, fed at the points below, and the top from the bumps, with each lane's current from its own run. In the run the lane passed at all eight placements, with at most 0.322% on either rail at the workload's power and 0.402% at 1.25 times it (:doc:`integration`, section Drop budget). The top passed with 1.569% on VDD and 1.846% on VSS, 2.307% at 1.25 times the power. The platform gives M8 and M9 no resistance, so the flow's own final report sets them with ``set_layer_rc`` (8.4e-3 and 8.9e-3 from the extraction rules).
 
 Bumps
 ~~~~~
 
 ``scripts/bump_map.py`` writes the bump map from the die's size. Bumps stand on a 50 um pitch in as many columns and rows as fit with the whole 16 um pad inside the die, centred on it. VDD and VSS alternate in both directions, VDD at the south-west corner. The M9 pairs are placed so that straps stand a quarter and three quarters of the M9 pitch either side of every bump column, which puts three straps of the pad's own net under every pad. Each pad is modelled by three points, 5.3 um apart, along each strap of its own net under it. These points are the ``[power] sources`` of the sign-off configuration. The script fails when a pad covers fewer than two straps of its net.
 
-On the die of 597.888 x 490.320 um this gives 12 columns and 10 rows, 60 bumps of each net, and 540 source points of each net (*run*), against 13 columns, 65 bumps and 585 points on release 1.0's die. With the lanes' current, the first grid (1.6 um straps of M8 and M9 every 10 um) dropped 2.384% against the top's 1.9% (``runs/second_pass.rst``). The present one dropped 1.724% on VSS and 1.645% on VDD on release 1.0's die, in its build at ``db1b12f`` (``runs/third_pass.rst``, section Release 1.0).
+On the die of 597.888 x 490.320 um this gives 12 columns and 10 rows, 60 bumps of each net, and 540 source points of each net (*run*), against 13 columns, 65 bumps and 585 points on release 1.0's die. With the lanes' current, the first grid (1.6 um straps of M8 and M9 every 10 um) dropped 2.384% against the top's 1.9% (``runs/second_pass.rst``). The present one drops 1.846% on VSS and 1.569% on VDD in the run, against 1.724% and 1.645% on release 1.0's die with its 65 bumps of each net.
 
 Lane feed points
 ~~~~~~~~~~~~~~~~
@@ -362,4 +363,4 @@ The top's flow is the stock flow with hooks in ``flow/cluster``.
      - after detailed placement
      - placement check, supply check of both nets, placed DEF
 
-The clock tree hooks (``cts_pre.tcl``, ``cts_post.tcl`` with ``clock_tree.tcl``) and the final report hooks (``final_pre.tcl``, ``final_post.tcl``) follow these. The sign-off runs of both levels, from the clean run of ``make signoff`` at ``f891255``, are in ``runs/release_1_1.rst``.
+The clock tree hooks (``cts_pre.tcl``, ``cts_post.tcl`` with ``clock_tree.tcl``) and the final report hooks (``final_pre.tcl``, ``final_post.tcl``) follow these. The sign-off runs of both levels, from the clean runs of ``make signoff`` at ``f891255`` and ``3d4ff43``, are in ``runs/release_1_1.rst``.
