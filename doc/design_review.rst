@@ -114,28 +114,28 @@ The plan was reviewed against the requirements before design work started. A sec
      - Folding the forward LFNST to two products a cycle was planned with ``FINAL_DELAY`` 96 cycles longer. The column engine's output queue covers only about 18 more cycles, so the engine would lose about 78 issue cycles a candidate (about 334 cycles a candidate and 292 a block).
      - ``FINAL_DELAY`` stays at 28. Two products a task finish column 7 no later than in release 1.0, so the 8x8 latency does not change.
      - lane bench ``+test=workload`` (256.0 cycles a candidate), cluster bench ``+test=workload``, ``tests/unit/rdo_fwd_secondary_fold_tb.sv``
-     - FOLD_F1
+     - passes at ``3d4ff43`` (256.0 and 218.5 cycles); the fold bench matches every value and fails only its 4x4 rate check, a listed miss
    * - F2
      - medium
      - Dispatch gives a 4x4 block entering an empty cluster whole to lane 0, so its two LFNST candidates reach one lane five cycles apart, and the inverse fill stage already takes 42 cycles for an LFNST 4x4 candidate in release 1.0. The plan's 4x4 rate, derived from dispatch alone (35 cycles a block), was never measured, and folding the forward LFNST lowers it further.
      - The 4x4 rate is measured by a new cluster bench that streams 4x4 blocks with all seven candidates and fails above 103 cycles a block (1080p60). The specification gives the measured figure.
      - ``tests/rdo_cluster_stream_tb.sv`` (``+test=stream4x4``)
-     - FOLD_F2
+     - passes at ``3d4ff43``: 69.5 cycles a block (61.4 in release 1.0)
    * - F3
      - medium
      - The quantizer issues a coefficient every second cycle, and three cycles apart at a candidate boundary. A folded precompute whose halves are paired by a free-running phase, or by one left unreset, mixes two candidates. Its added latency also moves a 4x4 candidate's bank release, which has 3 cycles to spare.
      - The precompute keeps its latency of 8 cycles. Each half is taken from the coefficient's own valid bit, which resets with the pipeline, and assertions check the spacing of coefficients and that a tag's parameters are loaded before its first coefficient.
      - ``tests/unit/rdo_quant_precompute_fold_tb.sv`` (resets in mid-candidate, gaps of two to five cycles), ``tests/unit/rdo_quant_tb.sv`` (33 cycles per 4x4 candidate), the four-state reset simulation
-     - FOLD_F3
+     - passes: fold bench, quantizer unit bench (33 cycles per 4x4 candidate), reset simulation in the clean run at ``3d4ff43``
    * - F4
      - medium
      - By the unit table's own estimates the three planned folds give 670 to 850 um2, against the 1,102 um2 that the target needs, and the specification did not state the target.
      - The target and its measure are stated in the specification. Each fold was synthesized on its own and together, and the forward LFNST fold was added when the three fell short (``runs/area_recovery.rst``, Attempts).
      - ``make floorplan-lane`` on each attempt
-     - FOLD_F4
+     - met by the second attempt: 9,732.8 um2
    * - F5
      - low
      - A 4x4 copy queued behind an 8x8 one leaves ``u_inv_tile_1`` about 32 cycles after it, not sooner, so three 8x8 and three 4x4 copies hold 60 words, not the 48 that the plan gave.
      - The ring bound is derived from the spacing of copies, and the specification gives the time in the ring at which a copy would first wait.
      - lane bench ``+test=mixed``, ``tests/rdo_cluster_stream_tb.sv``
-     - FOLD_F5
+     - passes at ``3d4ff43``; a monitor outside the repository saw at most 48 words in the ring
