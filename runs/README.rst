@@ -239,3 +239,63 @@ Release 1.0 is the build of commit ``db1b12f``, with its records complete at ``a
      - 0 / 40,084 (M4.W.3)
      - 15,369 / 3,304 + 8 lanes
      - ``third_pass.rst``
+   * - top, partial run on the 1.0 build for the stacked drop and flat timing
+     - ``ab0dd96``
+     - ``--only parasitics,slack,power,ir``: SIGNOFF PARTIAL, 4 checks pass, same figures as release 1.0
+     - +141.8 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - n/a
+     - not run
+     - 3,304 + 8 lanes
+     - ``ir_placements.rst``
+   * - lane, unit table for area recovery
+     - ``ab0dd96``
+     - synthesis with units kept apart, floorplan; busy cycles from the bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11,069 (units apart) / 11,012 (flat)
+     - ``area_recovery.rst``
+   * - lane, area attempt 1 (precompute, inverse LFNST, SSE folded)
+     - ``3e166c7``, ``86a5659``, ``e077518``
+     - floorplan: 9,959.6 um2 of standard cells, 49.6 over the target
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,960
+     - ``area_recovery.rst``
+   * - lane, area attempt 2 (and forward LFNST folded)
+     - ``0fe8d4e``
+     - floorplan: 9,732.8 um2, target met
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,733
+     - ``area_recovery.rst``
+   * - lane and top, first ``make signoff`` of release 1.1 from an empty build folder
+     - ``f891255``
+     - lane SIGNOFF FAIL on its own die-area goal alone (31,140.08 against 31,140); stopped in the cluster's run
+     - +61.9 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 13,790 + macros
+     - ``release_1_1.rst``
+   * - lane and top, release 1.1 ``make signoff`` from an empty build folder
+     - ``3d4ff43``
+     - lane SIGNOFF PASS (28 checks), top SIGNOFF OPEN (28 checks pass, drc open), project checks all pass; 19 of 20 steps in 5,350 s
+     - +61.9 / +144.3 (sign-off)
+     - 0
+     - +7.2 / +7.3 (sign-off)
+     - 0
+     - 0 / 32,722 (M4.W.3)
+     - 9,733 (lane std cells) / 4,301 + 8 lanes
+     - ``release_1_1.rst``
