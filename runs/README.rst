@@ -287,7 +287,7 @@ Release 1.0 is the build of commit ``db1b12f``, with its records complete at ``a
      - +7.2 (sign-off)
      - 0
      - 0
-     - 13,790 + macros
+     - 14,090
      - ``release_1_1.rst``
    * - lane and top, release 1.1 ``make signoff`` from an empty build folder
      - ``3d4ff43``
@@ -297,5 +297,5 @@ Release 1.0 is the build of commit ``db1b12f``, with its records complete at ``a
      - +7.2 / +7.3 (sign-off)
      - 0
      - 0 / 32,722 (M4.W.3)
-     - 9,733 (lane std cells) / 4,301 + 8 lanes
+     - 14,090 / 4,301 + 8 lanes
      - ``release_1_1.rst``
