@@ -297,5 +297,5 @@ Release 1.0 is the build of commit ``db1b12f``, with its records complete at ``a
      - +7.2 / +7.3 (sign-off)
      - 0
      - 0 / 32,722 (M4.W.3)
-     - 14,090 / 4,301 + 8 lanes
+     - 14,090 / 3,304 + 8 lanes
      - ``release_1_1.rst``
