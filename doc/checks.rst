@@ -34,6 +34,18 @@ The sign-off tool judges most of the cluster, but a few of the plan's and the sp
      - insertion and skew of ``clk`` over every register and SRAM clock pin of the flat cluster, at SS with the 5% derates
      - insertion under 600 ps, skew under 100 ps
      - sign-off, once both levels are routed
+   * - ``scripts/ir_report.py``
+     - the drop of each lane placement and of the top from the sign-off command's runs, and their sum at each placement and rail, the top's voltage at the lane plus the lane's own worst drop
+     - the stacked drop at most 3% per rail at 1.25 times the power
+     - sign-off (``make ir-reports``), with four faulty inputs that it must fail
+   * - ``tests/rdo_cluster_stream_tb.sv``
+     - cycles per block of a stream of 4x4 blocks with all seven candidates
+     - at most 103 (a 1080p60 stream of 4x4 blocks)
+     - CI
+   * - ``tests/unit/run_fold_benches.sh``
+     - each folded unit against release 1.0's unit, value by value, and its cycles per candidate
+     - no mismatch; rate limits as in ``tests/unit/fold_benches.rst``
+     - CI for the precompute and the cost unit, with a planted fault that each must fail; by hand for the forward LFNST and the inverse path, whose rate checks fail (``tests/README.rst``, Known misses)
 
 ``make signoff`` runs every script after the sign-off command (``scripts/signoff.sh``).
 
