@@ -299,3 +299,13 @@ Release 1.0 is the build of commit ``db1b12f``, with its records complete at ``a
      - 0 / 32,722 (M4.W.3)
      - 14,090 / 3,304 + 8 lanes
      - ``release_1_1.rst``
+   * - CI, ``.ci/run`` on a fresh clone
+     - ``53477a5``
+     - as at ``1dedd9a``, with the 4x4 stream bench and the fold benches of the precompute and cost unit and their fault runs: 13 of 13 steps pass in 1,015 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_1.rst``

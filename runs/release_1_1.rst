@@ -89,3 +89,14 @@ The lane uses less power, but on a smaller die, so the top's grid carries nearly
 The cluster's mutation check passes its bars (26 of 30 caught over all modules, 17 of 20 in control logic), with survivors 12, 24, 26, 30, 98, 107 and 109. 24 and 30 lie in folded units and are caught by the unit fold benches. ``tests/README.rst`` (Known misses) gives each one. The lane's check leaves 3 and 19, the faults that release 1.0 numbered 3 and 18.
 
 Not run here: the OpenSTA flat timing of release 1.1 and the further DRC seeds, which ``runs/flat_timing_sta.rst`` and ``runs/drc_coverage.rst`` give for release 1.0's build.
+
+CI
+--
+
+``.ci/run`` was run on a fresh clone of commit ``53477a5`` with an empty ``HOME`` and build folder. All 13 steps passed in 1,015 s, the cluster's mutation check being the longest (1,015 s on 8 threads, beside the lane's steps)::
+
+    PASS  stream_bench (17 s)
+    PASS  fold_benches (0 s)
+    PASS  fold_bench_faults (0 s)
+    PASS  signoff_rdo_cluster (1015 s)
+    13 passed, 0 failed in 1015 s
