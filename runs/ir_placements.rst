@@ -218,3 +218,23 @@ The script fails on a missing voltage file, a header it does not know, a row tha
     FAIL u_lane_3 VSS: the stacked drop at the peak is 4.338%, above 3%
 
 Not checked: because the top ties a lane's pins to one node, it cannot show how its drop varies over the lane's pins, and the sum adds the lane's worst cell to that one node's drop. The sum also leaves out the package and the bumps, as the drop budget in ``doc/integration.rst`` does.
+
+Release 1.1
+-----------
+
+The clean run of ``make signoff`` at ``3d4ff43`` (``runs/release_1_1.rst``) built the folded lane of 139.968 x 222.480 um and the cluster of 597.888 x 490.320 um, with 1,100 feed points a net at each placement and 540 source points a net at the top. Its ``ir_reports`` step passed. From ``build/ir_reports/summary.txt`` and ``stacked.txt``::
+
+    Run          Power mW  Feeds VDD/VSS  VDD %  VSS %  VDD % x1.25  VSS % x1.25
+    u_lane_0     54.16     1100/1100      0.322  0.320  0.402        0.400
+    u_lane_4     54.16     1100/1100      0.317  0.322  0.396        0.402
+    rdo_cluster  441.91    540/540        1.569  1.846  1.962        2.307
+
+    Placement  Rail  Top points  Top mV  Top %  Lane %  Sum %  Sum % x1.25  Margin %
+    u_lane_0   VDD   1           9.89    1.569  0.322   1.891  2.363        0.637
+    u_lane_4   VSS   1           11.63   1.846  0.322   2.168  2.710        0.290
+    u_lane_6   VSS   1           11.49   1.823  0.322   2.145  2.682        0.318
+
+    Worst VDD  2.363% at u_lane_0 at the peak (1.569% top at (75.958, 372.6) and 0.322% lane), 0.637 points under 3%
+    Worst VSS  2.710% at u_lane_4 at the peak (1.846% top at (75.062, 117.72) and 0.322% lane), 0.290 points under 3%
+
+The four placements of each row read alike again. The lane's worst point is now beside ``u_fwd_tile_1``'s clock buffer in the upper row and ``u_fwd_tile_0``'s in the lower row, on the west edge. Against release 1.0 the lane's own drop rose by about 0.03 points, since the same macros and a little less logic sit on a smaller die with fewer feed points. The top's rose by 0.15 points at 1.25 times the power, to 0.068 points under its limit of 2.375%, and the worst stacked drop by 0.18 points, to 0.290 points under 3%. The top's worst point moved to the lower row, over ``u_lane_4``.
