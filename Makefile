@@ -398,9 +398,14 @@ pictures: lane top
 # FLAT CHECKS
 # Timing and the clock tree of the whole cluster, each lane with its own
 # parasitics, from the sign-off folders of both levels (doc/checks.rst).
-.PHONY: flat-timing flat-clock
+# flat-timing-sta runs the same timing script in sta, which takes about
+# ten minutes and 10 GiB a mode and corner, and keeps its logs apart.
+.PHONY: flat-timing flat-timing-sta flat-clock
 flat-timing:
 	$(FLAT_TIMER) scripts/flat_timing.tcl
+
+flat-timing-sta:
+	FLAT_OUT=$${FLAT_OUT:-$(BUILD)/checks/flat_timing_sta} sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 flat-clock:
 	$(FLAT_TIMER) scripts/clock_check.tcl

@@ -68,7 +68,9 @@ Inputs
    * - ``flat_timing.tcl``, ``clock_check.tcl``
      - ``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` under ``build/signoff/rdo_cluster`` and ``build/signoff/rdo_lane``, and ``constraints/rdo_cluster.sdc``
 
-The two Tcl scripts run in ``sta`` or in the router's own timer (``tools/README.rst``), for example ``sta -no_init -no_splash -exit scripts/flat_timing.tcl``. openroad links only against a technology and then flattens the lanes away, so it can't run them. ``FLAT_TOP_DIR``, ``FLAT_LANE_DIR``, ``FLAT_MODES`` and ``FLAT_CORNERS`` point them elsewhere.
+The two Tcl scripts run in the router's own timer (``make flat-timing`` and ``make flat-clock``, ``tools/README.rst``). ``flat_timing.tcl`` also runs in ``sta`` (``make flat-timing-sta``, logs in ``build/checks/flat_timing_sta``). ``clock_check.tcl`` has not been run in ``sta``. openroad links only against a technology and then flattens the lanes away, so it can't run them. ``FLAT_TOP_DIR``, ``FLAT_LANE_DIR``, ``FLAT_MODES``, ``FLAT_CORNERS`` and ``FLAT_OUT`` point them elsewhere. With ``FLAT_SDF`` set to a file stem, each run of ``flat_timing.tcl`` also writes its delays to ``STEM_MODE_CORNER.sdf``.
+
+``scripts/sdf_arcs.py`` compares two such SDF files of one netlist, for example one from each timer. It counts the cell arc delays (one per IOPATH entry and output edge) that either file gives a negative minimum or maximum, by cell, pins and edge, with the other file's value for the same entry. It also counts the entries whose minimum or maximum differs by more than ``--tolerance`` (1 ps). It reports and does not judge, and it exits with 1 when a file is missing, can't be read, is cut short, or when a negative entry has no match in the other file.
 
 How the checks measure
 ----------------------
@@ -143,6 +145,12 @@ The rows of the first table come from the builds of their time, named where they
    * - ``flat_timing.tcl``, ``clock_check.tcl``
      - stand-in top with eight copies of the routed lane and its own parasitics
      - ran in the router's timer (6 minutes for four runs, 83 s for the clock check), every net annotated and every register clocked. Both fail on the stand-in top's own paths and clock, so the figures say nothing of the cluster.
+   * - ``flat_timing.tcl`` in ``sta``
+     - flat cluster at ``ab0dd96``, both modes at SS and FF
+     - PASS, worst +45.35 ps setup (func, SS) and +6.83 ps hold (FF), about 10 minutes and 10 GiB a run. FAIL without the lane's netlist, and with one net cut from each level's parasitics.
+   * - ``sdf_arcs.py``
+     - SDF files of the same cluster from both timers, func at SS and FF
+     - 104 (FF) and 100 (SS) negative arc delays in 16 instances from the router's timer, none from ``sta`` (``runs/flat_timing_sta.rst``)
 
 ``out_last`` was read from an unwritten queue entry, so it stayed X until the first beat left the lane. It is now qualified by ``out_valid``, and its port register is reset.
 
@@ -176,7 +184,7 @@ In the clean run of commit ``9ed57e7``:
      - the same, 142,391 clock pins
      - PASS, insertion 490.2 ps, skew 81.4 ps
 
-The thinnest flat hold (+3.13 ps) is set in every lane by ``u_cost.square[1][1]`` to ``u_cost.pair_sum[1]``, a path that the lane's own sign-off timing puts at +19.5 ps. The difference is one full-adder arc to which the flat timer gives a negative delay, so the flat figure is pessimistic there (``runs/third_pass.rst``, section Flat timing and clock).
+The thinnest flat hold (+3.13 ps) is set in every lane by ``u_cost.square[1][1]`` to ``u_cost.pair_sum[1]``, a path that the lane's own sign-off timing puts at +19.5 ps. The difference is one full-adder arc to which the flat timer gives a negative delay, so the flat figure is pessimistic there (``runs/third_pass.rst``, section Flat timing and clock). ``sta`` gives the same cluster +6.83 ps at FF, on a path of the top (``runs/flat_timing_sta.rst``).
 
 The flat timing check first failed on the build of ``5008684``, since it counted the reserved inputs ``res_data[63:48]``, which no pin reads, as drivers without parasitics. Such ports now pass like an unused SRAM output. In the clean run the flat scripts read the outputs of both levels' whole sign-off runs.
 

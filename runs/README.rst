@@ -309,3 +309,13 @@ Release 1.0 is the build of commit ``db1b12f``, with its records complete at ``a
      - n/a
      - n/a
      - ``release_1_1.rst``
+   * - flat cluster in sta and in the router's timer
+     - ``ab0dd96``
+     - flat timing, both modes at SS and FF in both timers; arc delays of both compared at SS and FF
+     - +45.1 / +45.4 (flat, router / sta)
+     - 0
+     - +3.1 / +6.8 (flat, router / sta)
+     - n/a
+     - n/a
+     - n/a
+     - ``flat_timing_sta.rst``

@@ -64,8 +64,7 @@ proc flat_read {check corner mode} {
 
     # NETLISTS
     # openroad links only against a technology and then flattens the
-    # lanes away, so the script runs in the router's timer. sta 3.1.0 stops at
-    # get_nets -of_objects on a port (ANNOTATION below).
+    # lanes away, so the script runs in sta or in the router's timer.
     foreach netlist $netlists {
         read_verilog $netlist
     }
@@ -119,16 +118,33 @@ proc flat_read {check corner mode} {
         if {[llength $pin] == 0} {
             set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
         }
-        if {[llength $pin] == 0} {
-            set pin [get_ports -quiet $name]
-        }
-        if {[llength $pin] == 0} {
-            incr missing
-            puts "$check: unannotated $name (no such pin)"
-            continue
+        if {[llength $pin]} {
+            set net [get_nets -quiet -of_objects $pin]
+        } else {
+            set port [get_ports -quiet $name]
+            if {[llength $port] == 0} {
+                incr missing
+                puts "$check: unannotated $name (no such pin)"
+                continue
+            }
+            # sta takes no port in get_nets -of_objects, nor a bus bit as a
+            # net name, so the top's nets are searched for their ports.
+            if {![info exists port_nets]} {
+                set port_nets [dict create]
+                foreach net [get_nets -quiet *] {
+                    foreach net_port [get_ports -quiet -of_objects $net] {
+                        dict set port_nets [get_full_name $net_port] $net
+                    }
+                }
+            }
+            if {![dict exists $port_nets [get_full_name $port]]} {
+                incr missing
+                puts "$check: unannotated $name (no net found)"
+                continue
+            }
+            set net [dict get $port_nets [get_full_name $port]]
         }
         # A port is an unread input when its net reaches no pin.
-        set net [get_nets -quiet -of_objects $pin]
         if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
             incr missing
             if {$missing <= 20} {

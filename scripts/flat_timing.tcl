@@ -20,6 +20,13 @@ if {[info exists ::env(FLAT_ONE)]} {
     report_checks -path_delay min -group_path_count 10 -format end
     report_checks -path_delay max -digits 2
     report_checks -path_delay min -digits 2
+
+    # DELAYS
+    # FLAT_SDF is a file stem, to which the mode and corner are added.
+    if {[info exists ::env(FLAT_SDF)]} {
+        file mkdir [file dirname $::env(FLAT_SDF)]
+        write_sdf -no_timestamp $::env(FLAT_SDF)_${mode}_$corner.sdf
+    }
     puts "RESULT $mode $corner $slack(max) $slack(min) $missing $unclocked"
     exit 0
 }
