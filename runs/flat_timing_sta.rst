@@ -271,3 +271,29 @@ Not run
 - The TT corner, and SDF files in shift mode.
 - The router's timer with the joint-input model off at SS, and in the flat SDF (the lane's alone was compared).
 - sta's path reports beyond the worst path per group, except the FF func paths named above.
+
+Release 1.1
+-----------
+
+``make flat-timing-sta`` was run on the sign-off folders of the clean run at ``3d4ff43`` (``runs/release_1_1.rst``), one process for each mode (``FLAT_MODES``), the two side by side. Each took 18 minutes for its two corners, in 9.2 GiB at most. The router's timer figures come from that run's own ``flat_timing`` step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, router / sta (ps)
+     - Hold, router / sta (ps)
+   * - func SS
+     - +61.79 / +61.86
+     - +20.73 / +20.71
+   * - func FF
+     - +378.42 / +378.07
+     - +7.24 / +7.23
+   * - shift SS
+     - +4,894.77 / +4,894.16
+     - +20.73 / +20.71
+   * - shift FF
+     - +5,142.58 / +5,141.86
+     - +7.24 / +7.23
+
+In release 1.1 the two timers agree within 0.7 ps in every run. The worst hold at FF no longer runs through a cell whose early delay the router's timer shortens. No SDF was written for release 1.1, so its negative arcs were not counted.

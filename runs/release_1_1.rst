@@ -88,7 +88,7 @@ The lane uses less power, but on a smaller die, so the top's grid carries nearly
 
 The cluster's mutation check passes its bars (26 of 30 caught over all modules, 17 of 20 in control logic), with survivors 12, 24, 26, 30, 98, 107 and 109. 24 and 30 lie in folded units and are caught by the unit fold benches. ``tests/README.rst`` (Known misses) gives each one. The lane's check leaves 3 and 19, the faults that release 1.0 numbered 3 and 18.
 
-Not run here: the OpenSTA flat timing of release 1.1 and the further DRC seeds, which ``runs/flat_timing_sta.rst`` and ``runs/drc_coverage.rst`` give for release 1.0's build.
+The flat timing in OpenSTA was added to ``make signoff`` after this run, and was run by hand on its build: func SS setup +61.86 ps, func FF hold +7.23 ps, shift FF hold +7.23 ps, within 0.7 ps of the router's timer (``runs/flat_timing_sta.rst``, section Release 1.1). Not run here: further DRC seeds on release 1.1, which ``runs/drc_coverage.rst`` gives for release 1.0's build.
 
 CI
 --

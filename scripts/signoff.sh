@@ -72,6 +72,7 @@ step main reset_netlists bash scripts/reset_xsim.sh --lane-netlist "$lane_netlis
 step main scan_lane bash scripts/scan_shift_sim.sh --lane-netlist "$lane_netlist"
 step main scan_top bash scripts/scan_shift_sim.sh --cluster-netlist "$top_netlist" --lane-netlist "$lane_netlist"
 step main flat_timing make flat-timing
+step main flat_timing_sta make flat-timing-sta
 step main flat_clock make flat-clock
 
 # HAND-OFF
@@ -83,7 +84,7 @@ cat "$logs"/*.verdicts > "$logs/verdicts"
 passed=$(grep -c '^PASS' "$logs/verdicts")
 failed=$(grep -c '^FAIL' "$logs/verdicts")
 grep '^FAIL' "$logs/verdicts" | sed 's/^FAIL  /failed: /'
-expected=20
+expected=21
 if [ $((passed + failed)) -ne $expected ]; then
     echo "$((passed + failed)) of $expected steps reported"
     failed=$((failed + expected - passed - failed))
