@@ -100,3 +100,5 @@ CI
     PASS  fold_bench_faults (0 s)
     PASS  signoff_rdo_cluster (1015 s)
     13 passed, 0 failed in 1015 s
+
+A second run on a fresh clone of ``f4a1769``, which adds the flat timing in OpenSTA, passed all 13 steps in 1,018 s.
