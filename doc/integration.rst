@@ -297,6 +297,8 @@ Release 1.0 comes from the routed databases built at commit ``db1b12f``, whose r
 
 The top's DRC fails on M4.W.3 with 32,722 markers, every one over one of the 56 SRAMs inside the lanes. The deck ran on 600 of the die's 3,000 windows (40,084 markers on 643 of 3,213 windows in release 1.0). It reads the lanes' GDS without the SRAMs' LEF pins, so the vias onto the SRAMs' M4 supply bars stand alone. ``make check-drc-macros`` confirms that every marker lies over an SRAM, and the lane's own DRC has none. Real SRAM layouts carry the bars under these vias.
 
+The deck checks only a sample of each die: a fifth of its windows of about 10 um, drawn towards the windows with more signal wire. In release 1.1 the lane's run checked 65 of its 322 windows and the top's 600 of its 3,000. On release 1.0's layout we ran four more draws of the lane and one more of the top. Together they checked 219 of the lane's 360 windows (60.8% of its area) and 1,043 of the top's 3,213 (32.5%), and found no marker outside the rules that stock blocks break and the M4.W.3 row over the SRAMs (``runs/drc_coverage.rst``). The windows over the SRAMs are rarely drawn, and no single run checks more than a fifth of either die.
+
 In release 1.0's clean run at ``9ed57e7`` the only other step that failed was the fault run of the bump map check. Its fault was too weak for the check to fail on, and it was replaced in commit ``db1b12f`` (``runs/third_pass.rst``, section Bump map fault run). In release 1.1's run the bump sources and lane feeds matched the committed files, and the bump map and lane feed checks failed their fault runs as they must.
 
 The sign-off configuration differs from the SDC on the scan and register ports. ``signoff/rdo_cluster.toml`` asks 40% for the scan ports in ``func`` and for every port in ``shift``, while the SDC gives ``scan_in[19]``, ``scan_out[19]`` and the register port 45% of the ``cfg_clk`` period in both modes. The table above gives the SDC's figures, which are what the timer reads.

@@ -319,3 +319,13 @@ Release 1.0 is the build of commit ``db1b12f``, with its records complete at ``a
      - n/a
      - n/a
      - ``flat_timing_sta.rst``
+   * - DRC at other draws of windows (lane seeds 1 to 4, top seed 1)
+     - ``ab0dd96``
+     - sign-off DRC alone, with 219 of the lane's 360 windows checked over five draws and 1,043 of the top's 3,213 over two
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 / 40,194 (M4.W.3)
+     - n/a
+     - ``drc_coverage.rst``
