@@ -38,6 +38,10 @@ The sign-off tool judges most of the cluster, but a few of the plan's and the sp
      - the drop of each lane placement and of the top from the sign-off command's runs, and their sum at each placement and rail, the top's voltage at the lane plus the lane's own worst drop
      - the stacked drop at most 3% per rail at 1.25 times the power
      - sign-off (``make ir-reports``), with four faulty inputs that it must fail
+   * - ``scripts/drc_coverage.py``
+     - the windows that one or more sign-off DRC runs of a level checked, their union as a share of the die, and every marker sorted into stock rules, the M4.W.3 row over the SRAMs and any other
+     - no marker outside the first two
+     - by hand, on the sign-off command's DRC folders (``runs/drc_coverage.rst``)
    * - ``tests/rdo_cluster_stream_tb.sv``
      - cycles per block of a stream of 4x4 blocks with all seven candidates
      - at most 103 (a 1080p60 stream of 4x4 blocks)
