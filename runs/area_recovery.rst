@@ -13,13 +13,13 @@ Commands
 
 ::
 
-    make BUILD=/var/cache/garrya-rdo/area/keep NUM_CORES=4 synth-lane LANE_KEEP_MODULES="rdo_fwd_transform \
+    make BUILD=build/area/keep NUM_CORES=4 synth-lane LANE_KEEP_MODULES="rdo_fwd_transform \
         rdo_mac_engine rdo_fwd_secondary rdo_quant rdo_quant_precompute rdo_quant_trellis rdo_quant_traceback \
         rdo_inv_path rdo_cost rdo_lane_ctrl rdo_tile_ram rdo_result_ram rdo_kernel_ram"
-    make BUILD=/var/cache/garrya-rdo/area/flat NUM_CORES=4 floorplan-lane
-    python3 tests/unit/unit_area.py /var/cache/garrya-rdo/area/keep/lane/synth/synth_cells.txt
+    make BUILD=build/area/flat NUM_CORES=4 floorplan-lane
+    python3 tests/unit/unit_area.py build/area/keep/lane/synth/synth_cells.txt
     python3 tests/unit/unit_cones.py NETLIST rdo_inv_path synth_cells.txt PART=REGEX ...   (see Inverse path split)
-    UNIT_BUSY_OUT=/var/cache/garrya-rdo/area/busy tests/unit/unit_busy.sh workload mixed
+    UNIT_BUSY_OUT=build/area/busy tests/unit/unit_busy.sh workload mixed
 
 Both syntheses ran ``tools/synth.tcl`` through the Makefile (SS libraries, LVT and SLVT, registers kept, 1.25 ns). The per-unit figures are from ``synth_cells.txt``, the synthesis cell report, which gives each kept module's own cells; ``tests/unit/unit_area.py`` sums them by module, with macros, flip-flops, clock gates and buffers counted apart. Synthesis uniquifies the four ``rdo_mac_engine`` instances: ``rdo_mac_engine`` is ``u_fwd.u_col_engine``, ``$1`` is ``u_fwd.u_row_engine``, ``$2`` and ``$3`` are ``u_inv.g_engine[0]`` and ``[1]``.
 

@@ -27,7 +27,7 @@ We ran four more draws of the lane and one more of the top on the build of commi
 Runs
 ----
 
-The lane's default draw is the DRC check of the lane's whole sign-off in ``make signoff`` at ``ab0dd96``. Each other draw was run alone with ``signoff run signoff/NAME.toml --only drc --seed N`` and an ``--out`` folder of its own under ``/var/cache/garrya-rdo/drc_seeds``. Times are those of 21 and 22 December.
+The lane's default draw is the DRC check of the lane's whole sign-off in ``make signoff`` at ``ab0dd96``. Each other draw was run alone with ``signoff run signoff/NAME.toml --only drc --seed N`` and an ``--out`` folder of its own under ``build/drc_seeds``. Times are those of 21 and 22 December.
 
 .. list-table::
    :header-rows: 1
