@@ -122,8 +122,8 @@ value = "ir_drop_pct * 1.25"
 max = 2.375
 
 # OUTLINE
-# Set at RTL freeze: 623.808 x 507.600 um, two rows of four lanes of
-# 146.448 x 231.120 um with their channels, edges and spine.
+# Set at the RTL freeze of release 1.1: 597.888 x 490.320 um, two rows of
+# four lanes of 139.968 x 222.480 um with their channels, edges and spine.
 [[goal]]
 figure = "die_area_um2"
-max = 316645
+max = 293157

@@ -42,8 +42,8 @@ value = "ir_drop_pct * 1.25"
 max = 0.625
 
 # OUTLINE
-# Set at RTL freeze: 146.448 x 231.120 um, the die that 54% routed
-# utilization of the 1:1.6 core gives the frozen lane.
+# Set at the RTL freeze of release 1.1: 139.968 x 222.480 um, the die that
+# 54% routed utilization of the 1:1.6 core gives the folded lane.
 [[goal]]
 figure = "die_area_um2"
-max = 33848
+max = 31141
