@@ -7,7 +7,7 @@ module rdo_clock_gate (
   output logic gated_clk
 );
 
-  // The reset opens the gate so that gated registers see edges during reset.
+  // Open the gate in reset so that gated registers see clock edges.
   ICGx1_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (enable | ~rst_n),

@@ -1,4 +1,4 @@
-// Cluster top: eight lanes, the spine logic and the lane boundary registers.
+// Cluster top with eight lanes, the spine logic and the lane boundary registers.
 module rdo_cluster (
   input  logic        clk,
   input  logic        rst_n,
@@ -279,9 +279,9 @@ module rdo_cluster (
       end
     end
 
-    // A plain copy of the core reset. Set in an else branch, it was set while
-    // the core reset was still unknown at power-up, and a four-state
-    // simulation released the lanes for two cycles before the reset arrived.
+    // Copy the core reset without a reset branch. In an else branch it was set
+    // while the core reset was still unknown at power-up, and a four-state
+    // simulation released the lanes two cycles before the reset arrived.
     always_ff @(posedge clk) begin
       lane_run_q[column] <= core_rst_n;
     end

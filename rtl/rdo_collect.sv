@@ -1,4 +1,4 @@
-// Result collection: fetches and frees lane slots and fills the three output buffers.
+// Result collection from the lane slots into the three output buffers.
 module rdo_collect (
   input  logic         clk,
   input  logic         rst_n,
@@ -211,7 +211,7 @@ module rdo_collect (
   end
 
   // LEVELS BUFFER
-  // lvl_ready and rec_ready steer their output registers without a capture
+  // Steer the output registers by lvl_ready and rec_ready with no capture
   // flop. With a registered ready the next beat could not follow a transfer
   // at once, and the taken beat would be offered a second time.
   logic [63:0] lvl_mem [16];

@@ -1,4 +1,4 @@
-// Forward 2-D primary transform: row engine, transpose tiles, column engine and residual copy.
+// Forward 2-D primary transform on a row and a column engine, with the residual copy.
 module rdo_fwd_transform #(
   parameter int MAC_COLUMNS = 2
 ) (
@@ -90,7 +90,7 @@ module rdo_fwd_transform #(
   assign fetch_read    = fetch_start || fetch_second;
   assign fetch_row_end = fetch_second || (fetch_start && !feed_size8);
 
-  // The row engine has the read port first, the residual copy takes the rest.
+  // The row engine has the read port first, and the residual copy takes the rest.
   assign tile0_rd_en   = fetch_read || copy_read;
   assign tile0_rd_addr = fetch_read ? feed_addr : copy_source;
 
@@ -150,9 +150,9 @@ module rdo_fwd_transform #(
 
   always_ff @(posedge clk) begin
     if (capture_valid) begin
-      // A loop of constant selects, because the netlist that the mutation check
+      // Use a loop of constant selects. The netlist that the mutation check
       // simulates turns a write at a variable base into a select at a negative
-      // offset, and a Verilator model reads that as zero.
+      // offset, which a Verilator model reads as zero.
       for (int half = 0; half < 2; half++) begin
         if (capture_upper == 1'(half)) begin
           row_vector[64*half +: 64] <= tile0_rd_data;
@@ -534,12 +534,14 @@ module rdo_fwd_transform #(
   assign ring_free_words = free_size8 ? 5'd16 : 5'd4;
 
   // RING CHECKS
-  // Word counts since reset, read by the assertions alone. The copy ring
-  // and the residual ring are both handled in candidate order, so totals
-  // are enough. The checks start after eight cycles of reset. A gate-level
-  // run of the level above starts every flop at a random value, the reset
-  // synchronizers' too, so a shorter low can come from the random start.
-  // The count's initial value is applied after that start.
+  // Count words since reset for the assertions alone. Totals are enough
+  // because the copy ring and the residual ring are both handled in
+  // candidate order.
+  //
+  // Start the checks after eight cycles of reset, because a gate-level run
+  // of the level above starts every flop at random, the reset synchronizers
+  // too, and a shorter low can come from that. The initial value of
+  // reset_cycles is applied after that start.
 `ifndef SYNTHESIS
   logic [3:0] reset_cycles = 4'd0;
   logic       checks_on;

@@ -38,9 +38,9 @@ module rdo_kernel_ram (
 
   always_comb begin
     merged_word = rd_data;
-    // A loop of constant selects, because the netlist that the mutation check
+    // Use a loop of constant selects. The netlist that the mutation check
     // simulates turns a write at a variable base into a select at a negative
-    // offset, and a Verilator model reads that as zero.
+    // offset, which a Verilator model reads as zero.
     for (int part = 0; part < 4; part++) begin
       if (merge_part == 2'(part)) begin
         merged_word[32*part +: 32] = merge_data;
@@ -48,11 +48,12 @@ module rdo_kernel_ram (
     end
   end
 
+  // CHECKS
 `ifndef SYNTHESIS
-  // The checks start after eight cycles of reset. A gate-level run of the
-  // level above starts every flop at a random value, the reset
-  // synchronizers' too, so a shorter low can come from the random start.
-  // The count's initial value is applied after that start.
+  // Start the checks after eight cycles of reset, because a gate-level run
+  // of the level above starts every flop at random, the reset synchronizers
+  // too, and a shorter low can come from that. The initial value of
+  // reset_cycles is applied after that start.
   logic [3:0] reset_cycles = 4'd0;
   logic       checks_on;
 

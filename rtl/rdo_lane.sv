@@ -1,4 +1,4 @@
-// One hardened lane: port registers, reset tree, the seven memories and the units.
+// One hardened lane with its port registers, reset tree, seven memories and units.
 module rdo_lane #(
   parameter int MAC_COLUMNS = 2
 ) (
@@ -27,6 +27,7 @@ module rdo_lane #(
   output logic [3:0]  scan_out
 );
 
+  // SCAN
   // Chains are stitched after placement.
   assign scan_out = '0;
 
@@ -82,10 +83,9 @@ module rdo_lane #(
     end
   end
 
-  // Table writes have no handshake and may start in the first cycle after
-  // rst_n rises, three cycles before the units leave reset. Their valid is
-  // therefore cleared by the pin itself, and the load path behind it has no
-  // reset of its own.
+  // Clear the table write valid from the pin itself and give the load path
+  // behind it no reset. Table writes have no handshake and may start in the
+  // first cycle after rst_n rises, three cycles before the units leave reset.
   always_ff @(posedge clk) begin
     load_valid_q <= load_valid && rst_n;
   end

@@ -1,4 +1,4 @@
-// Job intake, result slots, table load, reports and readout of one lane.
+// Control of one lane, from job intake to the readout of results.
 module rdo_lane_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -49,10 +49,9 @@ module rdo_lane_ctrl (
   output logic        idle
 );
 
-  // The lane registers every port, so job_valid, rpt_ready, fetch_valid and
-  // out_ready arrive here one cycle after the pins, and every output reaches
-  // its pin one cycle after it leaves. Each ready below is computed with that
-  // in mind.
+  // Every ready below allows for the lane's port registers. job_valid,
+  // rpt_ready, fetch_valid and out_ready arrive one cycle after the pins, and
+  // every output reaches its pin one cycle after it leaves.
 
   // JOB INTAKE
   logic        receiving;        // residual beats of a job are due
@@ -160,11 +159,12 @@ module rdo_lane_ctrl (
     end
   end
 
+  // CHECKS
 `ifndef SYNTHESIS
-  // The checks start after eight cycles of reset. A gate-level run of the
-  // level above starts every flop at a random value, the reset
-  // synchronizers' too, so a shorter low can come from the random start.
-  // The count's initial value is applied after that start.
+  // Start the checks after eight cycles of reset, because a gate-level run
+  // of the level above starts every flop at random, the reset synchronizers
+  // too, and a shorter low can come from that. The initial value of
+  // reset_cycles is applied after that start.
   logic [3:0] reset_cycles = 4'd0;
   logic       checks_on;
 
@@ -217,8 +217,9 @@ module rdo_lane_ctrl (
   assign cand_base  = queue[queue_read][48:43];
 
   // TABLE LOAD
-  // No reset, so that a write arriving while this unit is still in reset
-  // goes through. load_valid is low while the lane's pin is in reset.
+  // Leave these registers without reset, so that a write arriving while
+  // this unit is still in reset goes through. load_valid is low while the
+  // lane's pin is in reset.
   always_ff @(posedge clk) begin
     rate_we <= load_valid && !load_addr[10];
     kl_en   <= load_valid && load_addr[10];
@@ -365,8 +366,8 @@ module rdo_lane_ctrl (
     read_pending_last <= read_now && readout_final;
   end
 
-  // A slot is freed by a fetch without output, or once its last word is
-  // read. A fetch without output waits a cycle rather than free with it.
+  // SLOT RELEASE
+  // A fetch without output waits a cycle rather than free the slot with it.
   assign freeing      = (fetch_pop && !head_keep) || (read_now && readout_final);
   assign freeing_slot = fetch_pop && !head_keep ? head_slot : readout_slot;
 

@@ -18,7 +18,9 @@ module rdo_mac_engine #(
   output logic               out_last
 );
 
-  localparam bit SPLIT      = (MAC_COLUMNS == 3);  // a cycle may hold the end of one output and the start of the next
+  // With three columns a cycle may hold the end of one output and the start
+  // of the next.
+  localparam bit SPLIT      = (MAC_COLUMNS == 3);
   localparam int SUM_WIDTH  = 27;
   localparam int FIFO_DEPTH = 8;
 

@@ -1,4 +1,4 @@
-// Dependent quantizer of the lane: coefficient buffers, rate table, precompute, trellis and traceback.
+// Dependent quantizer of the lane.
 module rdo_quant (
   input  logic        clk,
   input  logic        rst_n,
@@ -98,10 +98,10 @@ module rdo_quant (
   end
 
   // COEFFICIENT BUFFERS
-  // Each buffer, like the rate table and the decision store, has one clock
-  // gate and a write enable for every word. A gate for each word would be
-  // smaller, but the 1,800 gated clocks of eight lanes made the cluster's
-  // bench eight times slower.
+  // Give each buffer one clock gate and a write enable for every word, as the
+  // rate table and the decision store have. A gate for each word would be
+  // smaller, but the 1,800 gated clocks of eight lanes made the cluster
+  // testbench eight times slower.
   logic [15:0] coeff_word [2][64];
   logic [42:0] buffer_desc [2];
 
@@ -155,8 +155,8 @@ module rdo_quant (
   logic          table_clk;
   logic [1023:0] rate_table;
 
-  // No reset on table_we: a write sent just after the lane's reset reaches
-  // this unit before the unit leaves reset.
+  // Leave table_we without reset, because a write sent just after the lane's
+  // reset reaches this unit before the unit leaves reset.
   always_ff @(posedge clk) begin
     table_we   <= rate_we;
     table_addr <= rate_addr;
@@ -514,10 +514,10 @@ module rdo_quant (
 
   // CHECKS
 `ifndef SYNTHESIS
-  // The checks start after eight cycles of reset. A gate-level run of the
-  // level above starts every flop at a random value, the reset
-  // synchronizers' too, so a shorter low can come from the random start.
-  // The count's initial value is applied after that start.
+  // Start the checks after eight cycles of reset, because a gate-level run
+  // of the level above starts every flop at random, the reset synchronizers
+  // too, and a shorter low can come from that. The initial value of
+  // reset_cycles is applied after that start.
   logic [3:0] reset_cycles = 4'd0;
   logic       checks_on;
 

@@ -1,4 +1,4 @@
-// Traceback of the quantizer: decision store, state walk and levels out in scan order.
+// Traceback of the quantizer, which sends the levels out in scan order.
 module rdo_quant_traceback (
   input  logic        clk,
   input  logic        rst_n,
@@ -235,10 +235,10 @@ module rdo_quant_traceback (
 
   // CHECKS
 `ifndef SYNTHESIS
-  // The checks start after eight cycles of reset. A gate-level run of the
-  // level above starts every flop at a random value, the reset
-  // synchronizers' too, so a shorter low can come from the random start.
-  // The count's initial value is applied after that start.
+  // Start the checks after eight cycles of reset, because a gate-level run
+  // of the level above starts every flop at random, the reset synchronizers
+  // too, and a shorter low can come from that. The initial value of
+  // reset_cycles is applied after that start.
   logic [3:0] reset_cycles = 4'd0;
   logic       checks_on;
 

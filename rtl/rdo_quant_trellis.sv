@@ -1,4 +1,4 @@
-// Add-compare-select loop of the quantizer over four states, two register stages per coefficient.
+// Add-compare-select loop of the quantizer over four states.
 module rdo_quant_trellis (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -332,10 +332,10 @@ module rdo_quant_trellis (
 
   // CHECKS
 `ifndef SYNTHESIS
-  // The checks start after eight cycles of reset. A gate-level run of the
-  // level above starts every flop at a random value, the reset
-  // synchronizers' too, so a shorter low can come from the random start.
-  // The count's initial value is applied after that start.
+  // Start the checks after eight cycles of reset, because a gate-level run
+  // of the level above starts every flop at random, the reset synchronizers
+  // too, and a shorter low can come from that. The initial value of
+  // reset_cycles is applied after that start.
   logic [3:0] reset_cycles = 4'd0;
   logic       checks_on;
 

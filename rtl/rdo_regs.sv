@@ -1,4 +1,4 @@
-// Register port: four-phase handshake in cfg_clk, register file and table broadcast in clk.
+// Register port with a four-phase handshake from cfg_clk into clk.
 module rdo_regs (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
@@ -83,7 +83,7 @@ module rdo_regs (
 
   // CLK SIDE HANDSHAKE
   // Either reset returns this side to idle. After rst_n a request still
-  // raised is performed again; cfg_rst_n_core aborts a waiting access.
+  // raised is performed again, and cfg_rst_n_core aborts a waiting access.
   typedef enum logic [1:0] {
     IDLE,
     DECODE,

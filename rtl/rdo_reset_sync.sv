@@ -9,7 +9,7 @@ module rdo_reset_sync (
   logic meta;
   logic sync;
 
-  // The pin is sampled like data, so the reset asserts and releases at an
+  // Sample the pin like data, so that the reset asserts and releases at an
   // edge of clk. These two flops have no reset and stay out of the chains.
   always_ff @(posedge clk) begin
     meta <= rst_n_in;

@@ -1,4 +1,4 @@
-// Scoreboard of the blocks in flight: lane reports, winner choice and block order.
+// Scoreboard of the blocks in flight, which picks each block's winner and keeps block order.
 module rdo_scoreboard (
   input  logic         clk,
   input  logic         rst_n,
@@ -158,9 +158,9 @@ module rdo_scoreboard (
       mask[wr_ptr] <= alloc_mask;
     end
     if (cmp_valid) begin
-      // A loop of constant selects, because the netlist that the mutation check
+      // Use a loop of constant selects. The netlist that the mutation check
       // simulates turns a write at a variable base into a select at a negative
-      // offset, and a Verilator model reads that as zero.
+      // offset, which a Verilator model reads as zero.
       for (int cand = 0; cand < 7; cand++) begin
         if (rpt_cand == 3'(cand)) begin
           place[rpt_tag][6*cand +: 6] <= {cmp_lane, rpt_slot};

@@ -1,6 +1,6 @@
 // Coefficients of the 4- and 8-point DCT-II, DST-VII and DCT-VIII.
 module rdo_transform_rom (
-  input  logic              size8,   // 1: 8 points, 0: 4 points
+  input  logic              size8,   // 8 points when set, else 4
   input  logic [1:0]        kind,    // 0 DCT-II, 1 DST-VII, 2 DCT-VIII
   input  logic [2:0]        row,     // basis function k
   input  logic [2:0]        col,     // sample n
