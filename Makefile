@@ -107,7 +107,7 @@ $(LANE_STAMPS)/place.in: $(LANE_STAMPS)/floorplan.done FORCE
 $(LANE_STAMPS)/place.done: $(LANE_STAMPS)/place.in $(LANE_STAMPS)/floorplan.done
 	@echo "global placement of rdo_lane: $(LANE)/logs/place.log"
 	@$(call logged,$(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(LANE)/logs/place.log)
-	@grep -h "Lane scan" $(LANE_ORFS)/logs/asap7/rdo_lane/base/3_*.log
+	@grep -h "Lane scan\|^Spares" $(LANE_ORFS)/logs/asap7/rdo_lane/base/3_*.log
 	@cp $< $@
 
 $(LANE_STAMPS)/route.in: $(LANE_STAMPS)/place.done FORCE
@@ -115,7 +115,7 @@ $(LANE_STAMPS)/route.in: $(LANE_STAMPS)/place.done FORCE
 $(LANE_STAMPS)/route.done: $(LANE_STAMPS)/route.in $(LANE_STAMPS)/place.done
 	@echo "clock tree, routing and GDS of rdo_lane: $(LANE)/logs/route.log"
 	@$(call logged,$(LANE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts do-route do-finish do-gds,$(LANE)/logs/route.log)
-	@grep -h "Lane clock" $(LANE_ORFS)/logs/asap7/rdo_lane/base/4_*.log
+	@grep -h "Lane clock\|^Spares" $(LANE_ORFS)/logs/asap7/rdo_lane/base/4_*.log
 	@cp $< $@
 
 # LANE VIEWS
@@ -224,7 +224,7 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.in $(TOP_STAMPS)/floorplan.done
 	@echo "placement of rdo_cluster: $(TOP)/logs/place.log"
 	@$(call logged,$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 		do-3_5_place_dp,$(TOP)/logs/place.log)
-	@grep -h "^Cluster \(scan\|port buffers\)" $(TOP_LOGS)/3_*.log
+	@grep -h "^Cluster \(scan\|port buffers\)\|^Spares" $(TOP_LOGS)/3_*.log
 	@cp $< $@
 
 $(TOP_STAMPS)/cts.in: $(TOP_STAMPS)/place.done FORCE
@@ -232,7 +232,7 @@ $(TOP_STAMPS)/cts.in: $(TOP_STAMPS)/place.done FORCE
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.in $(TOP_STAMPS)/place.done
 	@echo "clock tree of rdo_cluster: $(TOP)/logs/cts.log"
 	@$(call logged,$(TOP_FLOW) do-3_place do-3_place.sdc do-cts,$(TOP)/logs/cts.log)
-	@grep -h "^Cluster clock" $(TOP_LOGS)/4_*.log
+	@grep -h "^Cluster clock\|^Spares" $(TOP_LOGS)/4_*.log
 	@cp $< $@
 
 $(TOP_STAMPS)/route.in: $(TOP_STAMPS)/cts.done FORCE

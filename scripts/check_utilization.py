@@ -157,7 +157,8 @@ def main():
 
     # CELLS
     cell_area = macro_area = 0.0
-    counts = {"cells": 0, "macros": 0, "physical": 0}
+    counts = {"cells": 0, "macros": 0, "physical": 0, "spares": 0}
+    spare_area = 0.0
     unknown, conflicting, unplaced = set(), set(), []
     for instance, (master, status) in components.items():
         view = masters.get(master)
@@ -178,10 +179,14 @@ def main():
         else:
             counts["cells"] += 1
             cell_area += area
+            if instance.startswith("spare_"):
+                counts["spares"] += 1
+                spare_area += area
 
     share = 100 * (cell_area + macro_area) / core_area
     print(f"core     {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um = {core_area:.1f} um2 (rows from {core[0]:.3f}, {core[1]:.3f})")
     print(f"cells    {counts['cells']} standard cells, {cell_area:.1f} um2")
+    print(f"spares   {counts['spares']} of them spare cells, {spare_area:.1f} um2")
     print(f"macros   {counts['macros']} macros, {macro_area:.1f} um2")
     print(f"skipped  {counts['physical']} fill, decap and tap cells")
     print(f"routed   {routed} nets with wires")

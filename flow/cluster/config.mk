@@ -98,6 +98,16 @@ export PRE_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/place_def.tcl
 export POST_DETAIL_PLACE_TCL = $(CLUSTER_FLOW)/place_checks.tcl
 
+# SPARES
+# The spine and the central channel take a group every 40 um at most, so
+# that no site is more than 30 um from one (doc/physical.rst).
+export SPARE_PITCH = 40
+export SPARE_REACH = 30
+export SPARE_CELLS = $(foreach cell,INVx1 INVx1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NAND3x1 NOR3x1 AOI21x1 OAI21x1 AOI22x1 \
+	XOR2x1 BUFx2 DFFHQNx1,$(cell)_ASAP7_75t_L)
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_CLOCK = clk
+
 # CLOCK TREE
 # The hooks build the trunk to the four taps, set the register chains once
 # the subtrees stand, and repair against the port budgets that follow the

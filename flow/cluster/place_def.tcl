@@ -12,4 +12,6 @@ foreach region [$block getRegions] {
 }
 puts "Cluster regions: $groups groups released after global placement"
 
+source $::env(COMMON_FLOW)/spares.tcl
+
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def

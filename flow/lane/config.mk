@@ -43,6 +43,16 @@ export POST_PDN_TCL = $(LANE_FLOW)/floorplan_def.tcl
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.2
+
+# SPARES
+# Groups of 14 cells on a 25 um grid, derived in doc/physical.rst. They
+# are added after global placement, so the core is sized without them.
+export SPARE_PITCH = 25
+export SPARE_REACH = 25
+export SPARE_CELLS = $(foreach cell,INVx1 INVx1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NAND3x1 NOR3x1 AOI21x1 OAI21x1 AOI22x1 \
+	XOR2x1 BUFx2 DFFHQNx1,$(cell)_ASAP7_75t_L)
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_CLOCK = clk
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/place_def.tcl
 

@@ -1,1 +1,3 @@
+source $::env(COMMON_FLOW)/spares.tcl
+
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
