@@ -210,9 +210,9 @@ All configuration state is held in the ``clk`` domain. A simple access takes a f
      - ``[6:0]`` bit ``c`` enables candidate ``c``. Bit 0 is read-only 1.
    * - 0x004
      - STATUS
-     - RO
+     - RO, write clears ``[2]``
      - 0x3
-     - ``[0]`` DRAINED: no block is staged or in a lane, and every accepted block has been scored. ``[1]`` EMPTY: no block is anywhere in the cluster, output buffers included.
+     - ``[0]`` DRAINED: no block is staged or in a lane, and every accepted block has been scored. ``[1]`` EMPTY: no block is anywhere in the cluster, output buffers included. ``[2]`` SATURATED (metal revision only, see `Saturation flag`_): a cost record with a saturated cost has transferred since the bit was last cleared.
    * - 0x005
      - DROPPED
      - RO, write clears
@@ -222,7 +222,7 @@ All configuration state is held in the ``clk`` domain. A simple access takes a f
      - ID
      - RO
      - 0x5244_4F01
-     - identification and version
+     - identification and version. The metal revision of release 1.2 reads 0x5244_4F02.
    * - 0x200 to 0x21F
      - RATE
      - WO
@@ -241,6 +241,20 @@ Kernel memory
 
 Rate table
    128 bytes, each an unsigned rate in units of 1/16 bit. Their meaning is in :doc:`algorithm`. Bytes 112 to 127 are not used, and writes to them are accepted like any other table write.
+
+Saturation flag
+---------------
+
+Release 1.2 is changed after layout by a metal-only revision, which adds STATUS bit 2 and reads 0x5244_4F02 from ID. Without the revision (ID 0x5244_4F01) the bit reads 0 and a write to STATUS has no effect.
+
+SATURATED is held in the ``clk`` domain and changes only at ``clk`` edges, as follows.
+
+* It is set at the edge at which a cost record whose cost field ``cost_data[28:0]`` equals 2^29 - 1 transfers, that is, with ``cost_valid`` and ``cost_ready`` both high. It reads 1 from the next cycle on. The field holds 2^29 - 1 when the winner's cost is at or above that value.
+* It is cleared at the edge at which the ``clk`` side performs a write to STATUS, whatever the data.
+* A saturated record that transfers at the same edge as the clearing write leaves the bit set, so a record is never lost to a clear.
+* ``rst_n`` clears it. ``cfg_rst_n`` alone leaves it as it is.
+
+A read of STATUS returns the bit as it stands at the edge at which the ``clk`` side performs the read, before any change at that edge. A read whose ``cfg_req`` rises after the record's transfer therefore returns 1, unless a clear or ``rst_n`` has come between. The outcome of every way in which the bit's events can meet is in `Where requests meet`_.
 
 Table load window
 -----------------
@@ -323,6 +337,18 @@ Two requests can meet on one register, buffer or lane, and a request can meet a 
      - Performed again after the reset, or completed with its result from before the reset if its acknowledge had already reached the ``cfg_clk`` side. See `Resets`_.
    * - ``cfg_rst_n`` during stream traffic or during an access
      - The traffic and the ``clk`` domain registers are unaffected. The access is aborted, and may or may not have been performed. See `Resets`_.
+   * - A saturated cost record and a write to STATUS at the same edge
+     - SATURATED is 1 after the edge. The set wins.
+   * - A saturated cost record and a write to STATUS at different edges
+     - The later of the two decides. Seen from the ports, whether a write that is in flight while records transfer clears a record that transfers near the edge of the write is free. Software that needs every saturation reads STATUS, handles the bit, and then writes STATUS, accepting that a record in between is seen at the next read.
+   * - A saturated cost record and a read of STATUS at the same edge
+     - The read returns the bit from before the edge. The next read returns 1.
+   * - A write to STATUS followed by a read of STATUS
+     - The read returns SATURATED = 0 unless a saturated record has transferred since the edge of the write. Only one access is outstanding, so the two never overlap.
+   * - ``rst_n`` and a saturated record or a write to STATUS
+     - SATURATED is 0 once the synchronized reset asserts, whatever transferred or was written at earlier edges, and ``cost_valid`` is low while the reset lasts, so no record can set it then. The first read after the reset returns STATUS = 0x3.
+   * - ``cfg_rst_n`` and SATURATED
+     - The bit keeps its value and records still set it. A write to STATUS that the reset aborts may or may not have cleared it, like any aborted write. The first read after the reset returns the bit as it stands.
    * - A request on both the register port and a stream
      - Independent. Only the rules above link them.
 
