@@ -363,6 +363,55 @@ equivalence-top: top
 	@echo "equivalence of rdo_cluster: $(TOP_EQUIVALENCE)"
 	@$(call prove_equivalence,$(TOP_EQUIVALENCE),rdo_cluster,$(TOP_RESULTS)/6_final.odb,res_ready,--blackbox rdo_lane --remove-port scan_out,$(TOP_FILES))
 
+# METAL REVISION
+# The base stays as committed, so make rebuilds it. The patches in eco/
+# change a copy of the RTL, the testbench and the reference model in
+# build/eco/src. The copy is synthesized for the equivalence of the
+# revision, and eco/revision.tcl maps the change onto the routed top's
+# spare cells in the flow variant eco, from which the flow's final report
+# and GDS steps write the revised top.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_STAMPS := $(ECO)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := designs/rdo_cluster_eco.json
+ECO_FILES = $(call json_list,$(ECO_DESIGN),files)
+ECO_RESULTS := $(TOP_ORFS)/results/asap7/rdo_cluster/eco
+ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco ECO_BASE=$(TOP_RESULTS)
+
+.PHONY: eco-src eco-synth eco
+eco-src:
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$patch \
+		|| { echo "$$patch does not apply"; exit 1; }; done
+	@echo "$(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+
+$(ECO_STAMPS)/synth.in: eco-src FORCE
+	$(call stamp,$@,$(ECO_DESIGN) $(ECO_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION) $(BUILD_SETTINGS))
+$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.in
+	@mkdir -p $(ECO)/synth $(ECO)/logs
+	@echo "synthesis of the revised rdo_cluster, rdo_lane as a black box: $(ECO)/logs/synth.log"
+	@$(call logged,$(call synth_env,rdo_cluster,$(ECO)/synth,$(TOP_SDC),$(ECO_FILES),,rdo_lane,) \
+		$(SYNTHESIZE),$(ECO)/logs/synth.log)
+	@grep -h "^cells\|^registers\|^area\|^worst" $(ECO)/synth/synth_results.txt
+	@cp $< $@
+
+$(ECO_STAMPS)/layout.in: $(TOP_STAMPS)/final.done $(ECO_STAMPS)/synth.done FORCE
+	$(call stamp,$@,$(TOP_STAMPS)/final.done $(ECO_STAMPS)/synth.done eco/revision.tcl $(TOP_FLOW_FILES),$(PNR_VERSION))
+$(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.in
+	@rm -rf $(ECO_RESULTS) $(TOP_ORFS)/logs/asap7/rdo_cluster/eco $(TOP_ORFS)/reports/asap7/rdo_cluster/eco
+	@mkdir -p $(ECO_RESULTS)
+	@echo "metal revision of rdo_cluster: $(ECO)/logs/revision.log"
+	@$(call logged,$(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/revision.tcl) RUN_LOG_NAME_STEM=revision,$(ECO)/logs/revision.log)
+	@grep -h "^Revision" $(ECO)/logs/revision.log
+	@echo "final report and GDS of the revised rdo_cluster: $(ECO)/logs/final.log"
+	@$(call logged,$(ECO_FLOW) do-6_report do-gds,$(ECO)/logs/final.log)
+	@cp $< $@
+
+eco-synth: $(ECO_STAMPS)/synth.done
+eco: $(ECO_STAMPS)/layout.done
+
 # TOP DRC OVER THE LANES' SRAMS
 # The lane's own run takes its SRAMs as black boxes with their LEF pins.
 # The top's deck reads the lanes' GDS, in which the SRAMs have no layout,

@@ -321,6 +321,70 @@ Lane feed points
 
 Each lane gets 1,100 feeds on each net (*run*, ``signoff/lane_feeds``), against 1,196 in release 1.0. The feed points form two sets, one for each row, because the lower row is placed MX. The bump array lies differently over every column, and its net swaps from one column to the next and between the rows. In the lane's frame the first bump stands at x = 19.192, 19.720, 20.248 and 20.776 um in columns 0 to 3, and y = 8.800 um. It is VSS, VDD, VSS and VDD in the upper row and the opposite in the lower row. Three bump pitches exceed the column pitch by 0.528 um, so the offsets differ far less than release 1.0's (7.152, 1.200, 45.248 and 39.296 um). The lane's drop is still analysed at all eight placements.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells, so that a fix found after tape-out can be made by changing metal only. ``flow/common/spares.tcl`` runs after global placement in both flows, before the legalizer, and lays the groups on a regular grid over the rows. The tap step has already cut the rows round every macro and its halo, so their free segments are the standard-cell area. Abutting rows of equal extent are stacked into rectangles, each rectangle is split into equal tiles no larger than the pitch, and a group goes to the centre of each tile. Slivers under a quarter of a tile are left out of the grid. The script then samples every fourth row every 2 um and adds a group wherever a site is farther than the reach from every group. None had to be added in either level.
+
+Sizing
+   A spare budget of about 1% of a level's cells is usual. We derive the group from the fixes that this block can need after silicon:
+
+   * a term added to or removed from a condition or an enable (two to four NAND, NOR or AOI/OAI gates and an inverter)
+   * a status or control bit with set, clear and reset (one flop and three or four gates)
+   * a compare or decode of a field (a tree of NAND3/NOR3 and NAND2/NOR2 gates, an XOR for a bit compare)
+   * a buffer on a long or slow connection
+
+   A group therefore holds 14 cells, all LVT at drive 1 (BUF at 2), plus the tie cell that holds their inputs low. Its width is 6.4 um and its area 1.72 um2.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Cell
+        - Count
+      * - ``INVx1``, ``NAND2x1``, ``NOR2x1``
+        - 2 each
+      * - ``NAND3x1``, ``NOR3x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``XOR2x1``, ``BUFx2``
+        - 1 each
+      * - ``DFFHQNx1`` (plain flop)
+        - 1
+      * - ``TIELOx1`` (holds the inputs)
+        - 1
+
+Spacing
+   The lane's pitch is 25 um. Its rows stack into six rectangles round the seven SRAMs, which give 53 tiles of at most 25 x 25 um. The farthest free site lies 16.4 um from a group. The top's cells stand only in the spine and the central channel. With a pitch of 40 um the spine (595.7 x 30.2 um) takes 15 tiles and each half of the channel (7.3 x 224.6 um) takes 6, and the farthest site lies 25.5 um from a group, inside the 30 um that we want along the spine and channels.
+
+.. list-table:: Spares per level (release 1.2 base, make signoff at ``6742c20``)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Tie cells
+     - Share of the level's cells
+     - Area
+   * - ``rdo_lane``
+     - 53
+     - 742
+     - 53
+     - 1.0% of 74,762
+     - 91 um2
+   * - ``rdo_cluster`` (top cells)
+     - 27
+     - 378
+     - 27
+     - 1.4% of 26,651
+     - 46 um2
+
+   The top's share is higher because the reach, not the count, sets its grid. The shares are counted against release 1.1's routed cells, without fill and taps.
+
+Connections
+   Every input of a group hangs on its tie cell's net. Outputs are open. The flop's data input is tied too, and its clock pin is on the ungated core clock ``clk``, which the tree builder then reaches like any other sink, so that a change can use the flop without touching the clock tree. The spares are created after the scan chains are stitched, so no spare flop is on a chain, and the scan checks count only scan flops. A revision that uses a spare flop therefore adds an unscanned register, which its own record must list. The gates and the tie cells are set dont_touch when they are created, so that repair neither sizes nor removes them. The flops get dont_touch in the clock tree hook once the tree stands, because the tree builder stops on a dont_touch sink.
+
+Cost
+   The spares are added after the core is sized, so the outlines of release 1.1 stay. The lane's utilization rises by about 0.3 points (91 um2 of its 29,593 um2 core). The spares' inputs never switch, so they add only leakage.
+
+Release 1.2's metal revision (:doc:`spec`, section Metal revision) needs one flop and about 40 two- and three-input gates in the top, mostly for the 29-bit compare of the cost field and the address decode of STATUS and ID. The five groups nearest to the cost record's and the register port's registers hold 5 flops and about 50 such gates, and the top holds 27 groups in all.
+
 Flow
 ----
 
@@ -358,7 +422,7 @@ The top's flow is the stock flow with hooks in ``flow/cluster``.
      - port buffers, each joined to its side's group
    * - ``place_def.tcl``
      - after global placement
-     - placed DEF
+     - releases the regions, adds the spare groups (``flow/common/spares.tcl``), placed DEF
    * - ``place_checks.tcl``
      - after detailed placement
      - placement check, supply check of both nets, placed DEF
