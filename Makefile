@@ -417,9 +417,10 @@ eco: $(ECO_STAMPS)/layout.done
 # The top's deck reads the lanes' GDS, in which the SRAMs have no layout,
 # so the vias onto the SRAMs' M4 supply bars stand alone and break M4.W.3. The script holds every such marker of the top's whole run to the
 # SRAMs' footprints, and must fail on a copy with one marker in the spine.
-DRC_MACROS = $(PYTHON) scripts/check_drc_macros.py --rule M4.W.3 --top-def build/signoff/rdo_cluster/layout/final.def \
+DRC_TOP_RUN ?= build/signoff/rdo_cluster
+DRC_MACROS = $(PYTHON) scripts/check_drc_macros.py --rule M4.W.3 --top-def $(DRC_TOP_RUN)/layout/final.def \
 	--lane-def $(LANE_RESULTS)/6_final.def --lef $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
-TOP_VIOLATIONS := build/signoff/rdo_cluster/drc/violations.txt
+TOP_VIOLATIONS = $(DRC_TOP_RUN)/drc/violations.txt
 .PHONY: check-drc-macros
 check-drc-macros:
 	$(DRC_MACROS) --violations $(TOP_VIOLATIONS)
@@ -463,7 +464,8 @@ flat-clock:
 # Each level gets a folder under VIEWS_DIR with its GDS, abstract, timing
 # views at the slow, typical and fast corners, netlist, parasitics, SDC of
 # each mode and routed database, the latter also as DEF since the
-# database is in the router's own format. The lane's abstract and timing views are
+# database is in the router's own format. The top's views are those of
+# its metal revision. The lane's abstract and timing views are
 # the ones that the top was built with. The top's GDS already holds the
 # lanes' layout and is copied as it is, and the check compares its lane
 # cell with the lane's GDS. One SPEF serves all corners because the
@@ -489,7 +491,7 @@ handoff_session = mkdir -p $(VIEWS_WORK)/$(2) && $(call logged,$(1) NUM_CORES=$(
 	LOG_DIR=$(VIEWS_WORK)/$(2)/logs OBJECTS_DIR=$(VIEWS_WORK)/$(2)/objects REPORTS_DIR=$(VIEWS_WORK)/$(2)/reports \
 	run RUN_SCRIPT=$(abspath $(3)) RUN_LOG_NAME_STEM=$(4) HANDOFF_VIEW=$(4) $(5),$(VIEWS_WORK)/$(2)/$(4).log)
 LANE_SESSION = $(call handoff_session,$(LANE_FLOW),rdo_lane,flow/lane/views_handoff.tcl,$(1),LANE_HANDOFF=$(LANE_HANDOFF))
-CLUSTER_SESSION = $(call handoff_session,$(TOP_FLOW),rdo_cluster,flow/cluster/views.tcl,$(1),\
+CLUSTER_SESSION = $(call handoff_session,$(ECO_FLOW),rdo_cluster,flow/cluster/views.tcl,$(1),\
 	CLUSTER_HANDOFF=$(CLUSTER_HANDOFF) LANE_HANDOFF=$(LANE_HANDOFF) HANDOFF_SRAM_LIBS="$(SRAM_LIBS)")
 
 # LANE
@@ -510,11 +512,11 @@ $(LANE_HANDOFF)/rdo_lane_%.sdc: $(LANE_HANDOFF)/rdo_lane.spef $(LANE_SDC) flow/l
 	@$(call LANE_SESSION,$*)
 
 # CLUSTER
-$(addprefix $(CLUSTER_HANDOFF)/rdo_cluster,.gds .odb .def .v): $(CLUSTER_HANDOFF)/rdo_cluster.%: $(TOP_STAMPS)/final.done
+$(addprefix $(CLUSTER_HANDOFF)/rdo_cluster,.gds .odb .def .v): $(CLUSTER_HANDOFF)/rdo_cluster.%: $(ECO_STAMPS)/layout.done
 	@mkdir -p $(@D)
-	cp $(TOP_RESULTS)/6_final.$* $@
+	cp $(ECO_RESULTS)/6_final.$* $@
 
-$(CLUSTER_HANDOFF)/rdo_cluster.lef $(CLUSTER_HANDOFF)/rdo_cluster.spef &: $(TOP_STAMPS)/final.done flow/cluster/views.tcl
+$(CLUSTER_HANDOFF)/rdo_cluster.lef $(CLUSTER_HANDOFF)/rdo_cluster.spef &: $(ECO_STAMPS)/layout.done flow/cluster/views.tcl
 	@echo "abstract and parasitics of rdo_cluster: $(VIEWS_WORK)/rdo_cluster/layout.log"
 	@$(call CLUSTER_SESSION,layout)
 
@@ -548,12 +550,13 @@ views: views-lane views-cluster
 # One text report for each lane placement and one for the top, a summary
 # table, and the stacked drop at each placement, the top's drop at the lane
 # added to the lane's own. They come from the runs of lane-ir and the
-# cluster's whole sign-off run, which this target does not start. The drop
+# sign-off run of the cluster's metal revision (IR_TOP_RUN), which this
+# target does not start. The drop
 # at the peak is scaled as each level's limits file scales it, and the
 # stacked drop there must stay within the specification's 3% per rail.
 IR_REPORTS ?= $(BUILD)/ir_reports
 IR_FAULTS = $(IR_REPORTS)/faults
-IR_TOP_RUN = $(BUILD)/signoff/rdo_cluster
+IR_TOP_RUN ?= $(BUILD)/signoff/rdo_cluster_eco
 IR_LANE_RUNS = $(addprefix $(LANE_IR)/u_lane_,$(LANE_PLACEMENTS))
 STACKED_DROP_PCT := 3
 IR_REPORT = $(PYTHON) scripts/ir_report.py --lane-limits signoff/rdo_lane.limits.toml \

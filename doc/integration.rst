@@ -179,7 +179,7 @@ The tables are reloaded in operation by writing CTRL with TABLE_LOAD = 1, which 
 Scan and test mode
 ------------------
 
-Only the six flops of the three reset synchronizers are outside the scan chains. There are 20 chains.
+The six flops of the three reset synchronizers and the spare flops (53 in each lane, 27 in the top) are outside the scan chains. In the metal revision one of the top's spare flops holds STATUS bit 2, SATURATED, so the logic that sets and clears it is observed by a capture only through that flop and, one capture later, through the read data register. An ATPG run of the revision needs two capture cycles for those faults, or must count them as lost. There are 20 chains.
 
 .. list-table::
    :header-rows: 1

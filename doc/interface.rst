@@ -234,7 +234,7 @@ All configuration state is held in the ``clk`` domain. A simple access takes a f
      - none
      - LFNST kernel memory, see below
 
-Unused bits read as 0 and writes to them are ignored. A read of a write-only or unused address returns 0 at once. A write to an unused or read-only address other than DROPPED is acknowledged and has no effect.
+Unused bits read as 0 and writes to them are ignored. A read of a write-only or unused address returns 0 at once. A write to an unused or read-only address other than DROPPED, and in the metal revision STATUS, is acknowledged and has no effect.
 
 Kernel memory
    Address ``0x400 + 4a + p`` is part ``p`` (bits ``[32p+31:32p]``) of the 128-bit kernel word ``a`` (0 to 255). Each part write takes effect on its own, so the four parts may be written in any order. Kernel ``K = 2 x set + k`` (``k`` = 0 for candidate 5, 1 for candidate 6) occupies words ``32K`` to ``32K+31``. Row ``r`` (0 to 7) of kernel ``K`` is words ``32K + 4r + w``. Words ``w`` = 0 to 2 hold coefficients ``16w`` to ``16w+15`` of row ``r`` of the 48-input kernel of 8x8 blocks, coefficient ``j`` at bits ``[8(j%16)+7 : 8(j%16)]``. Word ``w`` = 3 holds the 16 coefficients of row ``r`` of the 16-input kernel of 4x4 blocks, coefficient ``j`` at bits ``[8j+7:8j]``. Coefficients are 8-bit two's complement.
@@ -283,7 +283,7 @@ Resets
 ``cfg_rst_n`` alone
    ``cfg_ack`` is low from the clock edge at which the synchronized ``cfg_rst_n`` asserts. The reset is also synchronized into ``clk``, where it returns an access in progress to idle and clears the acknowledge. An aborted write to CTRL has already set TABLE_LOAD. A table write that waits for the drain is not performed, unless the ``clk`` side sees the cluster drained in the cycle before the reset takes effect there. The registers, the tables, the blocks in the cluster and the stream traffic are unaffected.
 
-   An access that was in flight when ``cfg_rst_n`` asserted may or may not have been performed, and software must not assume either. Any register write can be repeated with the same result, except that a repeated table write made while TABLE_LOAD is clear counts twice in DROPPED.
+   An access that was in flight when ``cfg_rst_n`` asserted may or may not have been performed, and software must not assume either. Any register write can be repeated with the same result, except that a repeated table write made while TABLE_LOAD is clear counts twice in DROPPED, and that in the metal revision a repeated write to STATUS also clears a saturation that arrived after the first. Software therefore reads STATUS again before it repeats such a write.
 
    After the reset, the ``cfg_clk`` side ignores ``cfg_req`` until it reads the ``clk`` side's acknowledge low. The first request can be taken at the fourth ``cfg_clk`` edge after the synchronized reset releases, or later while the ``clk`` side still shows an acknowledge. A request raised before then is held by the master and taken at that point, so the first access after the reset gets its own acknowledge and data.
 
@@ -340,13 +340,13 @@ Two requests can meet on one register, buffer or lane, and a request can meet a 
    * - A saturated cost record and a write to STATUS at the same edge
      - SATURATED is 1 after the edge. The set wins.
    * - A saturated cost record and a write to STATUS at different edges
-     - The later of the two decides. Seen from the ports, whether a write that is in flight while records transfer clears a record that transfers near the edge of the write is free. Software that needs every saturation reads STATUS, handles the bit, and then writes STATUS, accepting that a record in between is seen at the next read.
+     - The later of the two decides. Seen from the ports, whether a write that is in flight while records transfer clears a record that transfers near the edge of the write is free. Software writes STATUS only after a read that returned SATURATED = 1. A saturated record that transfers between that read and the clearing write is then merged with the one already seen, and is not seen again.
    * - A saturated cost record and a read of STATUS at the same edge
-     - The read returns the bit from before the edge. The next read returns 1.
+     - The read returns the bit from before the edge. The next read returns 1, unless a clear or ``rst_n`` comes between.
    * - A write to STATUS followed by a read of STATUS
      - The read returns SATURATED = 0 unless a saturated record has transferred since the edge of the write. Only one access is outstanding, so the two never overlap.
    * - ``rst_n`` and a saturated record or a write to STATUS
-     - SATURATED is 0 once the synchronized reset asserts, whatever transferred or was written at earlier edges, and ``cost_valid`` is low while the reset lasts, so no record can set it then. The first read after the reset returns STATUS = 0x3.
+     - SATURATED is 0 once the synchronized reset asserts, whatever transferred or was written at earlier edges, and ``cost_valid`` is low while the reset lasts, so no record can set it then. The first read issued after the reset ends returns STATUS = 0x3. A read that the ``clk`` side performed before the reset may still complete during it with its value from before the reset (see `Resets`_).
    * - ``cfg_rst_n`` and SATURATED
      - The bit keeps its value and records still set it. A write to STATUS that the reset aborts may or may not have cleared it, like any aborted write. The first read after the reset returns the bit as it stands.
    * - A request on both the register port and a stream

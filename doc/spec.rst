@@ -141,7 +141,7 @@ Resets
    Each reset pin goes through ``rdo_reset_sync``, two plain flops of its own clock, so the reset asserts and releases at a clock edge. ``test_mode`` selects the pin itself in place of the synchronizer output, which keeps the reset controllable during scan. The synchronized reset drives the synchronous resets of its domain and gates ``res_ready``, the three output valids (``clk``) and ``cfg_ack`` (``cfg_clk``), so each port stops at the edge at which the logic behind it enters reset. ``cfg_rst_n`` is also synchronized into ``clk`` to abort an access in progress there. Every clock gate's enable is ORed with its domain's reset, so gated registers see clock edges during reset.
 
 Scan
-   The design has full scan with synchronous resets, since ASAP7's scan flops have no asynchronous reset. Only the reset synchronizers are outside the chains. Each lane has four chains. The top joins each lane's chains with those of its column partner, so ``scan_in[4c+k]`` enters chain ``k`` of ``u_lane_c`` and leaves from chain ``k`` of ``u_lane_{c+4}`` on ``scan_out[4c+k]`` (``c`` = 0 to 3). The top keeps its own ``clk`` flops in the chains of ``scan_in[16]`` to ``scan_in[18]`` and its ``cfg_clk`` flops in the chain of ``scan_in[19]``. Clock gates take ``scan_en`` as their test enable.
+   The design has full scan with synchronous resets, since ASAP7's scan flops have no asynchronous reset. Only the reset synchronizers and the spare flops (``doc/physical.rst``, section Spare cells) are outside the chains. Each lane has four chains. The top joins each lane's chains with those of its column partner, so ``scan_in[4c+k]`` enters chain ``k`` of ``u_lane_c`` and leaves from chain ``k`` of ``u_lane_{c+4}`` on ``scan_out[4c+k]`` (``c`` = 0 to 3). The top keeps its own ``clk`` flops in the chains of ``scan_in[16]`` to ``scan_in[18]`` and its ``cfg_clk`` flops in the chain of ``scan_in[19]``. Clock gates take ``scan_en`` as their test enable.
 
 Folded units
 ------------

@@ -23,7 +23,7 @@ diff -ruN a/rtl/rdo_cluster.sv b/rtl/rdo_cluster.sv
      .load_data_next  (load_data_next)
 diff -ruN a/rtl/rdo_regs.sv b/rtl/rdo_regs.sv
 --- a/rtl/rdo_regs.sv	2026-12-22 01:15:20.340290268 +0000
-+++ b/rtl/rdo_regs.sv	2026-12-22 01:15:20.488061749 +0000
++++ b/rtl/rdo_regs.sv	2026-12-22 01:22:30.622294823 +0000
 @@ -21,6 +21,7 @@
    input  logic        drained,
    input  logic        closed,
@@ -32,7 +32,7 @@ diff -ruN a/rtl/rdo_regs.sv b/rtl/rdo_regs.sv
  
    output logic        load_valid_next,
    output logic [10:0] load_addr_next,
-@@ -196,6 +197,21 @@
+@@ -196,6 +197,38 @@
      end
    end
  
@@ -51,10 +51,27 @@ diff -ruN a/rtl/rdo_regs.sv b/rtl/rdo_regs.sv
 +    end
 +  end
 +
++`ifndef SYNTHESIS
++  // CHECKS
++  logic set_last;
++  logic clear_last;
++
++  always_ff @(posedge clk) begin
++    set_last   <= rst_n && cost_saturated;
++    clear_last <= rst_n && !cost_saturated && writing && is_status;
++    if (set_last) begin
++      assert (saturated);
++    end
++    if (clear_last) begin
++      assert (!saturated);
++    end
++  end
++`endif
++
    // READ DATA
    always_ff @(posedge clk) begin
      if (state == DECODE && !acc_we) begin
-@@ -208,11 +224,11 @@
+@@ -208,11 +241,11 @@
        end else if (is_mask) begin
          rdata_q <= {25'd0, mask_q, 1'b1};
        end else if (is_status) begin
