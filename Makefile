@@ -412,6 +412,19 @@ $(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.in
 eco-synth: $(ECO_STAMPS)/synth.done
 eco: $(ECO_STAMPS)/layout.done
 
+# The revised top against the patched RTL, with the lanes as boxes, as
+# equivalence-top does for the base.
+.PHONY: equivalence-eco
+equivalence-eco: eco
+	@rm -rf $(ECO)/equivalence/in && mkdir -p $(ECO)/equivalence/in
+	@echo "synthesis of the revised rdo_cluster with its stages: $(ECO)/logs/equivalence_synth.log"
+	@$(call logged,$(call synth_env,rdo_cluster,$(ECO)/equivalence/synth,$(TOP_SDC),$(ECO_FILES),,rdo_lane,) \
+		$(call synthesize_stages,$(ECO)/equivalence/in/stages),$(ECO)/logs/equivalence_synth.log)
+	@cmp -s $(ECO)/equivalence/synth/rdo_cluster.v $(ECO)/synth/rdo_cluster.v \
+		|| { echo "synthesis with stages gave another netlist than $(ECO)/synth/rdo_cluster.v"; exit 1; }
+	@echo "equivalence of the revised rdo_cluster: $(ECO)/equivalence"
+	@$(call prove_equivalence,$(ECO)/equivalence,rdo_cluster,$(ECO_RESULTS)/6_final.odb,res_ready,--blackbox rdo_lane --remove-port scan_out,$(ECO_FILES))
+
 # TOP DRC OVER THE LANES' SRAMS
 # The lane's own run takes its SRAMs as black boxes with their LEF pins.
 # The top's deck reads the lanes' GDS, in which the SRAMs have no layout,

@@ -46,6 +46,11 @@ lane_stream() {
     step lane fold_bench_faults bash -c '! bash tests/unit/run_fold_benches.sh --fault precompute cost'
     step lane early_rdo_lane make early-lane
     step lane early_rdo_cluster make early-cluster
+
+    # METAL REVISION
+    # The patched testbench on the patched copy of the RTL.
+    step lane eco_bench bash -c "make eco-src && signoff run signoff/rdo_cluster_eco.toml --only lock,design,bench \
+        --out $out/signoff_rdo_cluster_eco -j 4"
 }
 
 start=$SECONDS
@@ -59,7 +64,7 @@ cat "$out"/*.verdicts > "$out/verdicts"
 passed=$(grep -c '^PASS' "$out/verdicts")
 failed=$(grep -c '^FAIL' "$out/verdicts")
 grep '^FAIL' "$out/verdicts" | sed 's/^FAIL  /failed: /'
-expected=13
+expected=14
 if [ $((passed + failed)) -ne $expected ]; then
     echo "$((passed + failed)) of $expected steps reported"
     failed=$((failed + expected - passed - failed))
