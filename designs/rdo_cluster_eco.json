@@ -73,7 +73,8 @@
       "+test=reset_clk",
       "+test=reset_cfg",
       "+test=directed",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=saturate"
     ]
   },
   "spec": "doc/spec.rst",
