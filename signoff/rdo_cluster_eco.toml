@@ -96,6 +96,16 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
+# MORE SEEDS
+# The mutation check's model places candidates on other lanes than the
+# RTL does, so a wrong LFNST cost in lane 1 never wins a block in its runs
+# of the bench's own seeds (tests/README.rst, survivor 24). The same bench
+# with another seed lets such a candidate win.
+[[extra_bench]]
+top = "rdo_cluster_tb"
+files = ["build/eco/src/tb/rdo_cluster_tb.sv"]
+plusargs = ["+test=lanes +seed=2"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
