@@ -383,7 +383,7 @@ Connections
 Cost
    The spares are added after the core is sized, so the outlines of release 1.1 stay. The lane's utilization rises by about 0.3 points (91 um2 of its 29,593 um2 core). The gates' inputs never switch, so the gates add only leakage. The spare flops' clock pins toggle every cycle, 27 in the top and 53 in each lane, about 0.5 mW in the cluster, which the power and drop runs include.
 
-Release 1.2's metal revision (:doc:`spec`, section Metal revision) needs one flop and about 40 two- and three-input gates in the top, mostly for the 29-bit compare of the cost field and the address decode of STATUS and ID. The five groups nearest to the cost record's and the register port's registers hold 5 flops and about 50 such gates, and the top holds 27 groups in all.
+Release 1.2's metal revision (:doc:`spec`, section Metal revision) needs one flop and 54 two- and three-input gates and inverters in the top, built from QN outputs: 27 for the 29-bit compare of the cost field and the transfer, 16 for the address decode of STATUS and ID, 4 for the flag's next state and 7 for the read data. The cost record's registers (x = 440 um) and the register port's (x = 245 um) stand 195 um apart along the spine, so 8 spare buffers carry the long nets. The 63 cells came from the 10 spine groups between x = 178 and 535 um, and 315 of the top's 378 spares remain for later changes (``eco/revision.tcl``, ``runs/release_1_2.rst``).
 
 Flow
 ----

@@ -78,9 +78,13 @@ step main reset_rtl bash scripts/reset_xsim.sh
 step main reset_netlists bash scripts/reset_xsim.sh --lane-netlist "$lane_netlist" --cluster-netlist "$top_netlist"
 step main scan_lane bash scripts/scan_shift_sim.sh --lane-netlist "$lane_netlist"
 step main scan_top bash scripts/scan_shift_sim.sh --cluster-netlist "$top_netlist" --lane-netlist "$lane_netlist"
+# Both timers also write their delays, and the negative arc delays of
+# each are counted against the other's in func mode at both corners.
 export FLAT_TOP_DIR=build/signoff/rdo_cluster_eco
-step main flat_timing make flat-timing
-step main flat_timing_sta make flat-timing-sta
+step main flat_timing env FLAT_SDF=build/checks/sdf/router make flat-timing
+step main flat_timing_sta env FLAT_SDF=build/checks/sdf/sta make flat-timing-sta
+step main negative_arcs bash -c 'for corner in SS FF; do python3 scripts/sdf_arcs.py build/checks/sdf/router_func_$corner.sdf \
+    build/checks/sdf/sta_func_$corner.sdf --names router sta || exit 1; done'
 step main flat_clock make flat-clock
 unset FLAT_TOP_DIR
 
@@ -93,7 +97,7 @@ cat "$logs"/*.verdicts > "$logs/verdicts"
 passed=$(grep -c '^PASS' "$logs/verdicts")
 failed=$(grep -c '^FAIL' "$logs/verdicts")
 grep '^FAIL' "$logs/verdicts" | sed 's/^FAIL  /failed: /'
-expected=24
+expected=25
 if [ $((passed + failed)) -ne $expected ]; then
     echo "$((passed + failed)) of $expected steps reported"
     failed=$((failed + expected - passed - failed))

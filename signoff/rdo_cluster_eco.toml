@@ -34,8 +34,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Recorded only, to compare revisions.
 [[goal]]
-figure = "nets_rerouted"
+figure = "revision_nets_rerouted"
 value = "nets_rerouted"
 
 # MODES
