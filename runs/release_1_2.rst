@@ -1,0 +1,134 @@
+Release 1.2: spare cells and a metal-only revision of the top
+==============================================================
+
+Release 1.2 adds spare cells to both levels of release 1.1 and then changes the top by metal only: ID reads 0x5244_4F02 and STATUS bit 2 flags a saturated cost record (``doc/spec.rst``, section Metal revision, ``doc/interface.rst``, section Saturation flag). The base is release 1.1's RTL and layout scripts with the spare stage added (``doc/physical.rst``, section Spare cells). The revision is ``eco/``: three patches that ``make eco-src`` applies to a copy of the RTL, the testbench and the reference model, and ``eco/revision.tcl``, which rewires spares of the base's routed top.
+
+Base before the freeze
+----------------------
+
+The older RTL files' comments were brought to the project's style at ``829ffae``. With comments and whitespace removed, every edited file equals its previous version, and the synthesized netlists of both levels in the clean run below are byte for byte those of release 1.1's clean run at ``3d4ff43`` (``sha256`` ``6d5b6538...`` for the lane and ``827f2e55...`` for the top). Both benches pass in the sign-off runs below. The base's RTL, testbenches and layout scripts have not changed since ``6742c20``.
+
+Spare cells
+-----------
+
+``flow/common/spares.tcl`` runs in both flows after global placement. On release 1.1's placed databases it gave the figures below, and the builds of the base gave the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rectangles of rows
+     - Groups (pitch)
+     - Spare cells, ties
+     - Farthest free site from a group
+   * - ``rdo_lane``
+     - 6
+     - 53 (25 um)
+     - 742, 53
+     - 16.4 um
+   * - ``rdo_cluster``
+     - 13 (7 slivers left to the reach check)
+     - 27 (40 um)
+     - 378, 27
+     - 25.5 um
+
+The first try of the top's grid stacked the rows into 13 rectangles, of which 7 are slivers of 1.1 to 4.3 um where the rows are cut round the lanes' halos, and gave 37 groups (555 cells, 2.1% of the top's cells). Slivers under a quarter of a tile now go to the reach check alone, which added no group.
+
+Clock tree, placement and routing took the spares without a change to any hook but the two lines that set the flops dont_touch once the tree stands.
+
+Clean runs of the base
+----------------------
+
+BASE_RUN
+
+Metal revision
+--------------
+
+The revision script was developed on a build of the base in the working checkout, whose routed top equals the clean run's (the DEF files compare equal). Each try ran ``make eco``, which takes about three minutes, and was judged on the flow's final report of the revised top (``6_finish.rpt``) at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Mapping
+     - Spares
+     - Worst setup (ps)
+     - Slew violations
+   * - 1
+     - each gate at the mean of its inputs, the flag beside the read data
+     - 52
+     - +48.5
+     - 4, worst 522.8 ps against 320
+   * - 2
+     - as 1, with a buffer on every new net past 60 um wherever a free one stood
+     - 65
+     - -97.6
+     - 5, worst 873.0 ps
+   * - 3
+     - gates placed beside the cost or the read data registers, NOR3 cells in the compare, the flag beside the read data, two buffers on the set
+     - 51
+     - -140.7
+     - 5, worst 459.6 ps
+   * - 4
+     - as 3 with a compare of two-input cells, each gate beside its inputs
+     - 62
+     - -161.2
+     - 3, and one capacitance violation
+   * - 5
+     - the flag beside the cost registers, ``cost_ready`` into the last gate before it, buffers on the set and the clear
+     - 59
+     - +47.9
+     - 3, worst 379.7 ps
+   * - 6
+     - as 5, a buffer wherever one stood on nets past 80 um
+     - 63
+     - +48.1
+     - 2, worst 454.7 ps
+   * - 7
+     - as 6, each stand-in cell 40 um dearer than the one before it
+     - 67
+     - -250.8
+     - 1
+   * - 8
+     - fixed costs for stand-ins (NOR3 200 um), buffers only within 30 um of a net's middle
+     - 62
+     - +27.7
+     - 5, worst 344.7 ps
+   * - 9
+     - as 8, a buffer beside the flag's output, nets past 60 um buffered
+     - 63
+     - +48.2
+     - none
+
+Three earlier starts stopped in the script: the net behind the reset synchronizer's NOR2 has two cloned OR2 loads, the clone chosen had no inverter behind it (the script now adds a spare inverter), and the router refused to connect a dont_touch spare (ODB-0369; the script now clears the flag on the spares it uses and sets it again).
+
+In try 4 the input delay of ``cost_ready`` (500 ps after the registers' mean clock arrival, so 938.7 ps) met a path of ten spares through the compare tree and two buffers, whose long nets had slews up to 348.8 ps, and the flag missed setup by 161.2 ps::
+
+    938.72 ^ input external delay
+    981.24 ^ rebuffer2527/Y (BUFx6f_ASAP7_75t_L)
+   1244.47 ^ spare_15_aoi21_1/Y (AOI21x1_ASAP7_75t_L)    slew 348.75
+   1547.92 ^ spare_18_aoi21_1/Y (AOI21x1_ASAP7_75t_L)    slew 298.44
+   1759.43 ^ spare_12_dffhqn_1/D (DFFHQNx1_ASAP7_75t_L)
+   -161.16   slack (VIOLATED)
+
+From try 5 on, the compare of the registered cost field runs beside the cost registers, the flag stands there too, and ``cost_ready`` and the valid meet the compare in the last NAND3 before the flag's AOI21. The long nets are then register to register: the flag's output to the read data, and the decoded clear from the register port to the flag. An x1 spare kept the slew limit up to about 80 um in these tries, so in try 9 every new net past 60 um gets a spare buffer, when one stands within 30 um of its middle. The script lists the nets of 60 to 82 um left without one, and the final report shows no violation on any of them.
+
+Tries 1 to 7 had a fault in the mapping: a NAND2 that fell on an AOI21 took both of the cell's AND pins from its first input and left its second input off (try 1 put ``status_write_n`` on such a cell). Try 8 fixed the pin lists, and the script now stops when a gate's inputs and pins differ in number. The equivalence checker proved try 9's revised top equal to the patched RTL, with the lanes as boxes and scan held off, and told apart a copy with the ``res_ready`` driver inverted (``make equivalence-eco``, 74 s).
+
+The revision uses 63 spares (54 gates, 8 buffers and one flop) from the 10 groups between x = 178 and 535 um of the spine, and 315 of the top's 378 spares remain. ``eco/revision.tcl`` routes 123 nets again, those whose pins changed, and the sign-off command counts 141 rerouted nets against the base, as the router also moves some neighbours.
+
+A sign-off run of the revision's logic, timing and layout checks alone (``--only``, in the working checkout) passed every item it ran: ``frozen`` (base layers, pins, pin order, outline, ports and clock tree unchanged), ``equiv``, ``rtl``, ``structure``, ``crossings``, ``placement``, ``grid``, ``routing``, ``slack``, ``electrical``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions``. Its goals check failed on one of its own entries, a goal on ``nets_rerouted`` that reused the figure's name, which the configuration then renamed.
+
+REVISION_RUN
+
+Mutant survivors
+----------------
+
+Survivor 24 of release 1.1 is the same fault in the sign-off command's model and in the hand-applied RTL. The model places candidates on other lanes than the RTL does, so lane 1's wrong LFNST costs never win a block in its runs (``tests/README.rst``, Known misses). Both cluster configurations now run the locked bench again as an extra bench with ``+test=lanes +seed=2``, which fails with the fault in the model and in the RTL. Survivor 109 has a written equivalence argument and a lockstep simulation of 3.09 million cycles behind it, but no proof.
+
+MUTANTS
+
+Not run or not checked
+----------------------
+
+UNCHECKED
