@@ -170,7 +170,7 @@ After ``rst_n``, alone or with ``cfg_rst_n``, TABLE_LOAD is set and intake stays
 3. Write QP, LAMBDA and CAND_MASK.
 4. Write CTRL with TABLE_LOAD = 0. Intake opens.
 
-Steps 1 to 3 may come in any order. The table writes are acknowledged without delay, because the cluster is empty. A read of DROPPED before step 4 should return 0, and ID reads 0x5244_4F01.
+Steps 1 to 3 may come in any order. The table writes are acknowledged without delay, because the cluster is empty. A read of DROPPED before step 4 should return 0, and ID reads 0x5244_4F02 on release 1.2's revised top (0x5244_4F01 on release 1.1 and on release 1.2's base).
 
 After ``cfg_rst_n`` alone, the configuration is still in place. Software reads CTRL. If TABLE_LOAD reads 1, a load window was open or the write that opens it was cut short, and software repeats the table writes that may not have been performed and then clears TABLE_LOAD. An access that was in flight during the reset may or may not have been performed, and any write can be repeated with the same result.
 
@@ -287,6 +287,13 @@ The budgets give the part of the period outside the cluster, counted from the me
      - static, held at 1
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF. The stream figures are those of ``timing.port`` in ``signoff/rdo_cluster.limits.toml`` (0.5 ns in and out for the streams, 2.25 ns for the register port).
+
+Spare cells and metal revisions
+-------------------------------
+
+From release 1.2 both levels hold spare groups of 14 cells and a tie cell, 53 in each lane (742 spare cells) and 27 in the top (378), laid on grids of 25 and 40 um so that every site has a group within 16.4 um in the lane and 25.5 um in the top (:doc:`physical`, section Spare cells). Their inputs are tied low, their outputs are open, and each group's flop is clocked by the ungated ``clk`` and is not on a scan chain. A later fix can therefore be made on metal only, as release 1.2's revision was made: ``eco/revision.tcl`` rewires spares of the routed top and routes only the nets that it touched, and ``signoff/rdo_cluster_eco.toml`` holds the base's cells, places, pins, outline, ports and clock tree unchanged.
+
+The hand-off views of release 1.2 are those of the revised top, which uses 63 of the top's spares and leaves 315. The lanes are not revised, so the chip's copy of the lane's views and GDS is the same for the base and the revision. The revised top's flag flop is one more register outside the scan chains, which a test program of the chip must allow for (see Scan and test mode).
 
 Open items
 ----------

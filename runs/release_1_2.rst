@@ -39,7 +39,62 @@ Clock tree, placement and routing took the spares without a change to any hook b
 Clean runs of the base
 ----------------------
 
-BASE_RUN
+``make signoff`` was run from a fresh clone of commit ``6742c20``, the base's first complete commit, with an empty build folder and 8 threads, but without ``SIGNOFF_RECORD=1``. Both levels were built in 2.6 minutes, and the run took 6,949 s. 19 of its 21 steps pass. The lane's whole run failed on its ``record`` check alone, because the spares moved its drop by more than the 2% that the check allows against ``runs/signoff.csv``::
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail ir_drop_at_peak_pct: 0.43671, recorded as 0.40198 (within 0.00804)
+    SIGNOFF FAIL rdo_lane (not signed off): 28 passed; failed: record
+    OPEN  drc          ... rule/M4.W.3: 32624 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rdo_lane: build/signoff/rdo_lane/report.json says FAIL
+    SIGNOFF FAIL rdo_cluster (not signed off): 28 passed; failed: levels; open: drc
+    19 passed, 2 failed in 6949 s
+
+The cluster's own record passed (19 of 19 items), and its ``levels`` check failed only because it reads the lane's verdict. Every other check of both levels and every project check passed: the cluster's mutation check, coverage, equivalence, timing in both modes, the drop, LVS, the stand-in for the DRC row, the scan and reset simulations, the flat timing in both timers, the hand-off views and the drop reports. The synthesized netlists equal release 1.1's (section Base before the freeze), so the bench, coverage and mutation results rest on the same logic.
+
+The final run of the release (section Release run) records the figures again with ``SIGNOFF_RECORD=1`` and builds the same base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``3d4ff43``)
+     - Base (``6742c20``)
+   * - Lane cells routed (spares), standard-cell area routed
+     - 74,951 (none), 11,622 um2
+     - 75,235 (795), 11,678 um2 (91.2 um2 of spares)
+   * - Lane routed utilization
+     - 54.30%
+     - 54.49%
+   * - Top cells routed (spares)
+     - 26,811 (none)
+     - 27,274 (405)
+   * - Lane setup at SS, hold at FF (sign-off)
+     - +61.9 ps, +7.2 ps
+     - +54.8 ps, +6.8 ps
+   * - Top setup at SS, hold at FF (sign-off)
+     - +144.3 ps, +7.3 ps
+     - +153.6 ps, +7.1 ps
+   * - Flat cluster in OpenSTA (router's timer): func SS setup, func FF hold, shift FF hold
+     - +61.86 (+61.79), +7.23 (+7.24), +7.23 (+7.24) ps
+     - +54.81 (+54.75), +6.83 (+5.26), +6.83 (+5.26) ps
+   * - Clock insertion and skew, flat at SS
+     - 467.7 ps, 79.3 ps
+     - 483.4 ps, 78.0 ps
+   * - Power on the workload at SS: lane, cluster
+     - 54.16 mW, 441.91 mW
+     - 54.02 mW, 441.04 mW
+   * - Drop at 1.25 times the power: lane (own feed), top
+     - 0.402%, 2.307%
+     - 0.437%, 2.302%
+   * - Worst stacked drop at 1.25 times the power
+     - VSS 2.710% at ``u_lane_4``, VDD 2.363% at ``u_lane_0``
+     - VSS 2.648% at ``u_lane_4``, VDD 2.393% at ``u_lane_0``
+   * - SLVT share: lane, top
+     - 4.6%, 3.6%
+     - 4.6%, 4.2%
+
+The lane's setup fell by 7.1 ps and its flat hold in the router's timer by 2 ps. The spares stand in the rows that the logic had, and the legalizer moved cells round 53 groups of 6.4 um. The drop of the lane at its own feed rose from 0.402% to 0.437% at 1.25 times, still under its 0.625%. The top's drop kept its margin (0.073 points under 2.375%).
 
 Metal revision
 --------------
