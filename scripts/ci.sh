@@ -48,9 +48,11 @@ lane_stream() {
     step lane early_rdo_cluster make early-cluster
 
     # METAL REVISION
-    # The patched testbench on the patched copy of the RTL.
+    # The patched testbench on the patched copy of the RTL, and the patched
+    # reference model's own checks.
     step lane eco_bench bash -c "make eco-src && signoff run signoff/rdo_cluster_eco.toml --only lock,design,bench \
         --out $out/signoff_rdo_cluster_eco -j 4"
+    step lane eco_model python3 build/eco/src/model/test_model.py
 }
 
 start=$SECONDS
@@ -64,7 +66,7 @@ cat "$out"/*.verdicts > "$out/verdicts"
 passed=$(grep -c '^PASS' "$out/verdicts")
 failed=$(grep -c '^FAIL' "$out/verdicts")
 grep '^FAIL' "$out/verdicts" | sed 's/^FAIL  /failed: /'
-expected=14
+expected=15
 if [ $((passed + failed)) -ne $expected ]; then
     echo "$((passed + failed)) of $expected steps reported"
     failed=$((failed + expected - passed - failed))
