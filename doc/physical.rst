@@ -353,7 +353,7 @@ Sizing
 Spacing
    The lane's pitch is 25 um. Its rows stack into six rectangles round the seven SRAMs, which give 53 tiles of at most 25 x 25 um. The farthest free site lies 16.4 um from a group. The top's cells stand only in the spine and the central channel. With a pitch of 40 um the spine (595.7 x 30.2 um) takes 15 tiles and each half of the channel (7.3 x 224.6 um) takes 6, and the farthest site lies 25.5 um from a group, inside the 30 um that we want along the spine and channels. The script measures the reach in a straight line. Along the routes, a corner of a spine tile lies up to 35 um from its group, which adds about 3 ps to a connection.
 
-.. list-table:: Spares per level (release 1.2 base, make signoff at ``6742c20``)
+.. list-table:: Spares per level (release 1.2 base, runs of make signoff at ``6742c20`` and ``35b156b``)
    :header-rows: 1
 
    * - Level
@@ -381,7 +381,7 @@ Connections
    Every input of a group hangs on its tie cell's net. Outputs are open. The flop's data input is tied too, and its clock pin is on the ungated core clock ``clk``, which the tree builder then reaches like any other sink, so that a change can use the flop without touching the clock tree. The spares are created after the scan chains are stitched, so no spare flop is on a chain, and the scan checks count only scan flops. A revision that uses a spare flop therefore adds an unscanned register, which its own record must list. The gates and the tie cells are set dont_touch when they are created, so that repair neither sizes nor removes them. The flops get dont_touch in the clock tree hook once the tree stands, because the tree builder stops on a dont_touch sink.
 
 Cost
-   The spares are added after the core is sized, so the outlines of release 1.1 stay. The lane's utilization rises by about 0.3 points (91 um2 of its 29,593 um2 core). The gates' inputs never switch, so the gates add only leakage. The spare flops' clock pins toggle every cycle, 27 in the top and 53 in each lane, about 0.5 mW in the cluster, which the power and drop runs include.
+   The spares are added after the core is sized, so the outlines of release 1.1 stay. The routed lane's utilization rose from 54.30% to 54.49%: its spares take 91.2 um2 of the 29,593 um2 core, and repair took 35 um2 less than in release 1.1 (``scripts/check_utilization.py``, run at ``35b156b``). The gates' inputs never switch, so the gates add only leakage. The spare flops' clock pins toggle every cycle, 27 in the top and 53 in each lane, about 0.5 mW in the cluster, which the power and drop runs include.
 
 Release 1.2's metal revision (:doc:`spec`, section Metal revision) needs one flop and 54 two- and three-input gates and inverters in the top, built from QN outputs: 27 for the 29-bit compare of the cost field and the transfer, 16 for the address decode of STATUS and ID, 4 for the flag's next state and 7 for the read data. The cost record's registers (x = 440 um) and the register port's (x = 245 um) stand 195 um apart along the spine, so 8 spare buffers carry the long nets. The 63 cells came from the 10 spine groups between x = 178 and 535 um, and 315 of the top's 378 spares remain for later changes (``eco/revision.tcl``, ``runs/release_1_2.rst``).
 

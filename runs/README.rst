@@ -329,3 +329,43 @@ Release 1.0 is the build of commit ``db1b12f``, with its records complete at ``a
      - 0 / 40,194 (M4.W.3)
      - n/a
      - ``drc_coverage.rst``
+   * - lane and top, release 1.2 base ``make signoff`` from an empty build folder, without recording
+     - ``6742c20``
+     - lane SIGNOFF FAIL on its record check alone (drop moved by the spares), top SIGNOFF FAIL on ``levels`` (the lane's verdict) with drc open; 19 of 21 steps in 6,949 s
+     - +54.8 / +153.6 (sign-off)
+     - 0
+     - +6.8 / +7.1 (sign-off)
+     - 0
+     - 0 / 32,624 (M4.W.3)
+     - 14,090 / 3,304 + 8 lanes
+     - ``release_1_2.rst``
+   * - flat base cluster, arc delays of both timers
+     - ``6742c20``
+     - flat timing in func at SS and FF with SDF written by both timers, compared by ``sdf_arcs.py``
+     - +54.8 / +54.8 (flat, router / sta)
+     - 0
+     - +5.3 / +6.8 (flat, router / sta)
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_2.rst``
+   * - metal revision of the top, nine tries of ``eco/revision.tcl``
+     - ``e81c467``
+     - revised top through the flow's final report; the last try has no slew, capacitance or timing violation
+     - -250.8 to +48.5 (flow's report); +48.2 last
+     - 0 last
+     - no violation
+     - n/a
+     - n/a
+     - 63 spares used, none added
+     - ``release_1_2.rst``
+   * - CI, ``.ci/run`` on a fresh clone
+     - ``6f6d0e4``
+     - with the metal revision's patched bench: 14 of 14 steps pass in 991 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_2.rst``
