@@ -3,12 +3,12 @@ Integration of the cluster
 
 The cluster ``rdo_cluster`` is a hard block of 597.888 x 490.320 um in ASAP7. It holds eight lanes of 139.968 x 222.480 um in two rows of four, the spine between the rows and 56 SRAMs inside the lanes. It runs on ``clk`` at 800 MHz and ``cfg_clk`` at 200 MHz, takes its supply from bumps over its whole area through its own M8 and M9 mesh, and has its signal pins on the west, east and north edges. The encoder chip places four clusters, one per 1080p60 stream, and each cluster has its own clocks, resets, streams and register port.
 
-The figures are those of release 1.1, whose lane folds four units (:doc:`spec`, section Folded units). Unless another run is named, they come from the clean run of ``make signoff`` at commit ``3d4ff43``, which ``runs/release_1_1.rst`` records. The first clean run, at ``f891255``, built the same layout and stopped after the lane's sign-off failed its die-area goal, which was 0.08 um2 below the die (``3d4ff43`` raised it). In the run at ``3d4ff43``, 19 of the 20 steps passed, and the cluster's sign-off ended SIGNOFF OPEN (see Open items). Where release 1.0 is given for comparison, its figures come from its build at commit ``db1b12f`` (``runs/third_pass.rst``, section Release 1.0), on a cluster of 623.808 x 507.600 um with lanes of 146.448 x 231.120 um.
+The figures are those of release 1.2, release 1.1's cluster with spare cells in both levels and a metal revision of the top (:doc:`spec`, section Metal revision). Unless another run is named, they come from the run of ``make signoff`` at commit ``35b156b``, which ``runs/release_1_2.rst`` records, and they are the revised top's where the base and the revision differ. In that run the lane's sign-off ended SIGNOFF PASS, and the base top's and the revised top's SIGNOFF OPEN (see Open items). Release 1.1's figures come from the clean run at ``3d4ff43`` (``runs/release_1_1.rst``). Where release 1.0 is given for comparison, its figures come from its build at commit ``db1b12f`` (``runs/third_pass.rst``, section Release 1.0), on a cluster of 623.808 x 507.600 um with lanes of 146.448 x 231.120 um.
 
 Outline and pins
 ----------------
 
-Release 1.1's outline is a die-area goal of each level's sign-off configuration, 293,157 um2 in ``signoff/rdo_cluster.toml`` (the die is 293,156.4 um2) and 31,141 um2 in ``signoff/rdo_lane.toml`` (the die is 31,140.1 um2). The limits files keep the goals set at release 1.0's RTL freeze (316,645 and 33,848 um2). The lanes stand at the placements given in :doc:`physical`, section Rows and columns. The lower row's port edges face up and the upper row's face down, towards the spine, which spans y = 228.960 to 261.360 um.
+Release 1.1's outline is the die-area limit of each level, 293,157 um2 in ``signoff/rdo_cluster.limits.toml`` (the die is 293,156.4 um2) and 31,141 um2 in ``signoff/rdo_lane.limits.toml`` (the die is 31,140.1 um2). Release 1.2 keeps it, since the spares were placed after the cores were sized. The lanes stand at the placements given in :doc:`physical`, section Rows and columns. The lower row's port edges face up and the upper row's face down, towards the spine, which spans y = 228.960 to 261.360 um.
 
 The pins are placed by ``flow/cluster/pins.tcl`` from the groups in ``flow/cluster/config.mk``. The south edge has no pins.
 
@@ -104,23 +104,23 @@ The two shares add up to the whole 3%, so none of it is left to the chip. The dr
      - At 1.25 times the power
    * - lane, upper row and lower row
      - power and drop at each of the eight placements
-     - 0.322% and 0.317%
-     - 0.320% and 0.322%
-     - 0.402% (worst rail)
-   * - top
+     - 0.349% and 0.347%
+     - 0.276% and 0.277%
+     - 0.437% (worst rail)
+   * - revised top
      - whole sign-off run
-     - 1.569%
-     - 1.846%
-     - 2.307% (worst rail)
+     - 1.565%
+     - 1.841%
+     - 2.302% (worst rail)
 
-The lane passes at every placement. Its row comes from ``make lane-ir`` in the run, with 1,100 feed points on each net at each placement, and the four placements of a row read the same. The worst points lie on the lane's west edge, beside the forward tile RAMs (VDD at ``clkbuf_sram_u_fwd_tile_1``, (15.498, 62.37) um, and VSS at ``clkbuf_sram_u_fwd_tile_0``, (15.444, 41.58) um). Release 1.0's lane read 0.273% and 0.274% on VDD, 0.296% and 0.298% on VSS, and 0.373% at 1.25 times the power, with 1,196 feed points.
+The lane passes at every placement. Its row comes from ``make lane-ir`` in the run, with 1,100 feed points on each net at each placement, and the four placements of a row read the same. The worst VDD point lies on the lane's west edge beside the forward tile RAMs (``clkbuf_leaf_49_clk``, (16.74, 63.45) um), and the worst VSS point near the port band (``clkbuf_leaf_20_clk``, (81.486, 11.34) um). Release 1.1's lane read 0.322% and 0.317% on VDD, 0.320% and 0.322% on VSS, and 0.402% at 1.25 times the power, and release 1.0's 0.373% at 1.25 times, with 1,196 feed points.
 
-The top passes with 0.068 points to spare at 1.25 times the power, against 0.219 in release 1.0 (1.645% on VDD, 1.724% on VSS, 2.156% at 1.25 times). Its worst VDD point lies in ``u_lane_0`` at (76.0, 372.6) um and its worst VSS point in ``u_lane_4`` at (75.1, 117.7) um, both in column 0. ``make ir-reports`` adds the two levels at each placement, since a lane's cells see the top's drop at the lane plus the lane's own. On release 1.0's layout the worst sums at 1.25 times the power were 2.526% on VSS at ``u_lane_1`` and 2.399% on VDD at ``u_lane_6``, against the specification's 3% (``runs/ir_placements.rst``, section Stacked drop at each placement). In release 1.1 the worst sums are 2.710% on VSS at ``u_lane_4`` (0.290 points under 3%) and 2.363% on VDD at ``u_lane_0`` (``make ir-reports``, ``stacked.txt``).
+The top passes with 0.073 points to spare at 1.25 times the power, against 0.068 in release 1.1 and 0.219 in release 1.0 (1.645% on VDD, 1.724% on VSS, 2.156% at 1.25 times). The base top and the revised top read the same drop, since the revision adds no cell and its spares' inputs switch only with the flag's logic. Its worst VDD point lies in ``u_lane_0`` at (76.0, 372.6) um and its worst VSS point in ``u_lane_4`` at (75.1, 117.7) um, both in column 0. ``make ir-reports`` adds the two levels at each placement, since a lane's cells see the top's drop at the lane plus the lane's own. On release 1.0's layout the worst sums at 1.25 times the power were 2.526% on VSS at ``u_lane_1`` and 2.399% on VDD at ``u_lane_6``, against the specification's 3% (``runs/ir_placements.rst``, section Stacked drop at each placement). In release 1.1 the worst sums are 2.710% on VSS at ``u_lane_4`` (0.290 points under 3%) and 2.363% on VDD at ``u_lane_0`` (``make ir-reports``, ``stacked.txt``).
 
 Power
 ~~~~~
 
-On the workload run at SS (0.63 V), the lane's whole sign-off run reads 54.16 mW, against 55.93 mW in release 1.0. The cluster's whole sign-off run reads 441.91 mW, each lane taking the 54.16 mW of its own run, so four clusters draw about 1.77 W on this workload (456.17 mW and 1.82 W in release 1.0). The SRAMs' power in these runs is that of the specification's ``macro_mw`` in ``signoff/rdo_lane.limits.toml`` added to their Liberty figures.
+On the workload run at SS (0.63 V), the lane's whole sign-off run reads 54.02 mW, against 54.16 mW in release 1.1 and 55.93 mW in release 1.0. The revised top's whole sign-off run reads 441.04 mW, each lane taking the 54.02 mW of its own run, so four clusters draw about 1.76 W on this workload (441.91 mW in release 1.1, 456.17 mW and 1.82 W in release 1.0). The SRAMs' power in these runs is that of the specification's ``macro_mw`` in ``signoff/rdo_lane.limits.toml`` added to their Liberty figures.
 
 Clocks
 ------
@@ -228,7 +228,7 @@ Timing is judged at three corners.
    * - FF (fast)
      - setup and hold in both modes. Hold is tightest here.
 
-The top's layout reads the lane's slow and fast views. Sign-off timed both modes at all three corners. The lane's whole run reads setup +61.9 ps at SS and hold +7.2 ps at FF, against +45.3 and +6.9 ps in release 1.0. The cluster's whole run reads setup +144.3 ps at SS and hold +7.3 ps at FF with the lanes by their views (+141.8 and +6.8 ps in release 1.0). The flat cluster reads setup +61.79 ps at SS and hold +7.24 ps at FF in ``func`` (``make flat-timing``), against +45.14 and +3.13 ps in release 1.0.
+The top's layout reads the lane's slow and fast views. Sign-off timed both modes at all three corners. The lane's whole run reads setup +54.8 ps at SS and hold +6.8 ps at FF (+61.9 and +7.2 ps in release 1.1). The revised top's whole run reads setup +91.5 ps at SS and hold +7.1 ps at FF with the lanes by their views, and the base top's +153.6 and +7.1 ps (+144.3 and +7.3 ps in release 1.1). The revised top's worst setup path is the revision's clear, from the register port's address register to the flag. «FLAT_INTEGRATION»
 
 The hand-off views are built by ``make views`` under ``build/views/rdo_cluster`` and ``build/views/rdo_lane``. The target passed in the run, as in release 1.0's. The views are, for the cluster and for the lane:
 
@@ -298,11 +298,11 @@ The hand-off views of release 1.2 are those of the revised top, which uses 63 of
 Open items
 ----------
 
-The cluster is not signed off. In release 1.1's run at ``3d4ff43`` the lane's sign-off ended SIGNOFF PASS with 28 checks passed, and the cluster's ended SIGNOFF OPEN, with 28 checks passed and only its ``drc`` row open, which ``signoff/pending`` lists as a fault of the sign-off command. In the first run, at ``f891255``, the lane's sign-off ended SIGNOFF FAIL on its ``goals`` row alone, because the die of 31,140.08 um2 exceeded the goal of 31,140 um2, and the run was stopped during the cluster's sign-off, whose ``levels`` check needs a passing lane.
+The cluster is not signed off. In release 1.2's run at ``35b156b`` the lane's sign-off ended SIGNOFF PASS with 28 checks passed. The base top's ended SIGNOFF OPEN with 28 checks passed and the revised top's with 29, each with only its ``drc`` row open, which ``signoff/pending`` lists as a fault of the sign-off command. In release 1.1's run at ``3d4ff43`` the lane passed and the cluster ended OPEN on the same row. The first clean run of release 1.2's base, at ``6742c20``, ran without recording and failed the lane's record check alone, since the spares moved the lane's drop (``runs/release_1_2.rst``).
 
 Release 1.0 comes from the routed databases built at commit ``db1b12f``, whose release runs end SIGNOFF PASS for the lane and SIGNOFF FAIL for the cluster, on that row alone (``runs/third_pass.rst``, section Release 1.0).
 
-The top's DRC fails on M4.W.3 with 32,722 markers, every one over one of the 56 SRAMs inside the lanes. The deck ran on 600 of the die's 3,000 windows (40,084 markers on 643 of 3,213 windows in release 1.0). It reads the lanes' GDS without the SRAMs' LEF pins, so the vias onto the SRAMs' M4 supply bars stand alone. ``make check-drc-macros`` confirms that every marker lies over an SRAM, and the lane's own DRC has none. Real SRAM layouts carry the bars under these vias.
+The top's DRC fails on M4.W.3 with 32,624 markers on both the base top and the revised top, every one over one of the 56 SRAMs inside the lanes. The deck ran on 600 of the die's 3,000 windows (32,722 markers in release 1.1, and 40,084 on 643 of 3,213 windows in release 1.0). It reads the lanes' GDS without the SRAMs' LEF pins, so the vias onto the SRAMs' M4 supply bars stand alone. ``make check-drc-macros`` confirms that every marker lies over an SRAM, and the lane's own DRC has none. Real SRAM layouts carry the bars under these vias.
 
 The deck checks only a sample of each die: a fifth of its windows of about 10 um, drawn towards the windows with more signal wire. In release 1.1 the lane's run checked 65 of its 322 windows and the top's 600 of its 3,000. On release 1.0's layout we ran four more draws of the lane and one more of the top. Together they checked 219 of the lane's 360 windows (60.8% of its area) and 1,043 of the top's 3,213 (32.5%), and found no marker outside the rules that stock blocks break and the M4.W.3 row over the SRAMs (``runs/drc_coverage.rst``). The windows over the SRAMs are rarely drawn, and no single run checks more than a fifth of either die.
 
