@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started. A second set of cases (S1 to S4) came from a later reading of the plan and the requirements. The cases F1 to F5 came from a review of the fold plan of release 1.1 (:doc:`spec`, section Folded units) against the requirements and the revised specification, by a reviewer who had no part in that plan. The cases E1 to E10 came from a review of release 1.2's metal revision and spare plan (:doc:`spec`, section Metal revision, :doc:`interface`, section Saturation flag, :doc:`physical`, section Spare cells) against the requirements, by a reviewer who had no part in them. Each finding below changed the specification as stated, and each has a test or run that covers it. The last column gives the state of that test at the commit that last touched this file. The states come from the run of ``make signoff`` from a clean checkout of commit ``9ed57e7`` (``runs/third_pass.rst``, section Clean run), and the benches' states from that run's bench, coverage and gate-level checks of both levels.
+The plan was reviewed against the requirements before design work started. A second set of cases (S1 to S4) came from a later reading of the plan and the requirements. The cases F1 to F5 came from a review of the fold plan of release 1.1 (:doc:`spec`, section Folded units) against the requirements and the revised specification, by a reviewer who had no part in that plan. The cases E1 to E10 came from a review of release 1.2's metal revision and spare plan (:doc:`spec`, section Metal revision, :doc:`interface`, section Saturation flag, :doc:`physical`, section Spare cells) against the requirements, by a reviewer who had no part in them. Each finding below changed the specification as stated, and each has a test or run that covers it. The last column gives the state of that test at the commit that last touched this file, and for E1 to E10 in release 1.2's run at ``35b156b``. The states come from the run of ``make signoff`` from a clean checkout of commit ``9ed57e7`` (``runs/third_pass.rst``, section Clean run), and the benches' states from that run's bench, coverage and gate-level checks of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -144,31 +144,31 @@ The plan was reviewed against the requirements before design work started. A sec
      - The revision's configuration takes the resynthesized patched RTL as its synthesis netlist. A script that wires two compare inputs to one register bit would set the flag on a wrong cost and still pass an equivalence and a bench that read only that netlist.
      - None needed in the configuration: the sign-off command's equivalence and RTL checks and its gate-level runs all read the final netlist written from the revised layout, and compare it with the resynthesized netlist and with the patched RTL. ``make equivalence-eco`` proves the revised layout's netlist equal to the patched RTL on its own, and fails on a copy with a port driver inverted.
      - ``signoff/rdo_cluster_eco.toml`` checks ``equiv``, ``rtl`` and ``gatesim``, ``make equivalence-eco``
-     - STATE_E1
+     - passes in the run at ``35b156b`` (``equiv``, ``rtl``, 24 gate-level items); ``make equivalence-eco`` proved equal at ``e81c467``
    * - E2
      - medium
      - The advice to read STATUS, handle the bit and then write STATUS loses a record: a read returns 0, a saturated record transfers, and the clear that follows removes it before any read sees it.
      - The specification now says that software writes STATUS only after a read that returned 1, and that a record between that read and the write is merged with the one already seen.
      - patched bench ``+test=saturate`` (clears only after a read of 1, each followed by a read)
-     - STATE_E2
+     - passes on the patched RTL in the run at ``35b156b``
    * - E3
      - medium
      - After ``cfg_rst_n`` the specification allowed any write to be repeated with the same result. A clear aborted by the reset, a saturated record, then the repeated clear removes that record unseen.
      - STATUS joins the exceptions of that rule, and software reads STATUS before it repeats such a write.
      - patched bench ``+test=saturate`` (``cfg_rst_n`` alone in traffic, with a record let through during the reset)
-     - STATE_E3
+     - passes on the patched RTL in the run at ``35b156b``
    * - E4
      - medium
      - The same-edge outcomes (set wins over a clear, a read returns the value before the edge) depend on the edge at which the ``clk`` side performs an access, which the ports do not show, so a mutant that swaps set and clear could survive a bench that only looks at the ports.
      - The RTL patch asserts that the flag is 1 after a cycle with a saturated transfer and 0 after a clearing write without one. The bench finds the edge of an access from a write of CTRL with TABLE_LOAD = 1, whose effect on ``res_ready`` shows at the pins, and sweeps reads and clears around a held saturated record.
      - assertions in ``eco/rtl.patch``, patched bench ``+test=saturate``, mutation check of the revision
-     - STATE_E4
+     - passes; no mutant of the run's draws lies in the new logic, and the bench fails a clear-wins RTL without the assertions
    * - E5
      - medium
      - Built only from spare cells, with every register read through its QN pin, the change needs about 41 gates, 8 inverters and a flop, more than the five groups next to the cost and register port registers hold usable, and the two register sets stand about 195 um apart, which x1 spares can't drive within the slew limit.
      - The revision script takes spares by query nearest to where each gate should stand, uses AOI and OAI cells as NAND2 or NOR2 where a two-input cell runs short, and drives nets longer than 60 um through spare BUFx2 cells. It used 63 spare cells (54 gates, 8 buffers and the flop) from the 10 groups between x = 178 and 535 um of the spine.
      - ``eco/revision.tcl`` log, the revision's ``electrical`` and ``slack`` checks
-     - STATE_E5
+     - passes at ``35b156b``: no slew, capacitance or timing violation, revised top setup +91.5 ps
    * - E6
      - low
      - The reach of 30 um in the top is measured in a straight line. Along the routes a corner of a spine tile lies 35 um from its group.
@@ -180,13 +180,13 @@ The plan was reviewed against the requirements before design work started. A sec
      - The plan said the spares add only leakage. The clock pins of 451 spare flops toggle every cycle, about 0.5 mW in the cluster.
      - The plan now gives that figure. The power and drop runs include it, since the spare flops are in the netlists they read.
      - ``power`` and ``ir`` checks of both levels
-     - STATE_E7
+     - the runs at ``35b156b`` include it: lane 54.02 mW, cluster 441.04 mW
    * - E8
      - low
      - The scan text said only the reset synchronizers are outside the chains. The spare flops are too, and in the revision the flag's set and clear logic is observed by a capture only through that unscanned flop and then the read data register.
      - ``doc/integration.rst`` and ``doc/spec.rst`` list the spare flops as unscanned and say that an ATPG run of the revision needs two capture cycles for that logic or counts it as lost. No ATPG run is part of this project.
      - ``scripts/scan_shift_sim.sh`` (chains unchanged)
-     - STATE_E8
+     - scan shift passes on the revised top at ``35b156b``; no ATPG run
    * - E9
      - low
      - The register port rule said a write to a read-only address other than DROPPED has no effect, which the revision's STATUS contradicts.
@@ -198,4 +198,4 @@ The plan was reviewed against the requirements before design work started. A sec
      - The first read after ``rst_n`` need not return 0x3: a read performed before the reset can complete during it with 0x7, as the register port's replay rule allows.
      - The specification now says the first read issued after the reset ends returns 0x3, and a read that the next one follows returns 1 only if no clear or ``rst_n`` comes between.
      - patched bench ``+test=saturate`` (``rst_n`` alone in traffic, a read raised at the first ``cfg_clk`` edge after the reset)
-     - STATE_E10
+     - passes on the patched RTL in the run at ``35b156b``

@@ -115,7 +115,7 @@ The two shares add up to the whole 3%, so none of it is left to the chip. The dr
 
 The lane passes at every placement. Its row comes from ``make lane-ir`` in the run, with 1,100 feed points on each net at each placement, and the four placements of a row read the same. The worst VDD point lies on the lane's west edge beside the forward tile RAMs (``clkbuf_leaf_49_clk``, (16.74, 63.45) um), and the worst VSS point near the port band (``clkbuf_leaf_20_clk``, (81.486, 11.34) um). Release 1.1's lane read 0.322% and 0.317% on VDD, 0.320% and 0.322% on VSS, and 0.402% at 1.25 times the power, and release 1.0's 0.373% at 1.25 times, with 1,196 feed points.
 
-The top passes with 0.073 points to spare at 1.25 times the power, against 0.068 in release 1.1 and 0.219 in release 1.0 (1.645% on VDD, 1.724% on VSS, 2.156% at 1.25 times). The base top and the revised top read the same drop, since the revision adds no cell and its spares' inputs switch only with the flag's logic. Its worst VDD point lies in ``u_lane_0`` at (76.0, 372.6) um and its worst VSS point in ``u_lane_4`` at (75.1, 117.7) um, both in column 0. ``make ir-reports`` adds the two levels at each placement, since a lane's cells see the top's drop at the lane plus the lane's own. On release 1.0's layout the worst sums at 1.25 times the power were 2.526% on VSS at ``u_lane_1`` and 2.399% on VDD at ``u_lane_6``, against the specification's 3% (``runs/ir_placements.rst``, section Stacked drop at each placement). In release 1.1 the worst sums are 2.710% on VSS at ``u_lane_4`` (0.290 points under 3%) and 2.363% on VDD at ``u_lane_0`` (``make ir-reports``, ``stacked.txt``).
+The top passes with 0.073 points to spare at 1.25 times the power, against 0.068 in release 1.1 and 0.219 in release 1.0 (1.645% on VDD, 1.724% on VSS, 2.156% at 1.25 times). The base top and the revised top read the same drop, since the revision adds no cell and its spares' inputs switch only with the flag's logic. Its worst VDD point lies in ``u_lane_0`` at (76.0, 372.6) um and its worst VSS point in ``u_lane_4`` at (75.1, 117.7) um, both in column 0. ``make ir-reports`` adds the two levels at each placement, since a lane's cells see the top's drop at the lane plus the lane's own. On release 1.0's layout the worst sums at 1.25 times the power were 2.526% on VSS at ``u_lane_1`` and 2.399% on VDD at ``u_lane_6``, against the specification's 3% (``runs/ir_placements.rst``, section Stacked drop at each placement). In release 1.1 the worst sums were 2.710% on VSS at ``u_lane_4`` and 2.363% on VDD at ``u_lane_0``. In release 1.2 they are 2.648% on VSS at ``u_lane_4`` (0.352 points under 3%) and 2.393% on VDD at ``u_lane_0`` (``make ir-reports``, ``stacked.txt``).
 
 Power
 ~~~~~
@@ -228,7 +228,7 @@ Timing is judged at three corners.
    * - FF (fast)
      - setup and hold in both modes. Hold is tightest here.
 
-The top's layout reads the lane's slow and fast views. Sign-off timed both modes at all three corners. The lane's whole run reads setup +54.8 ps at SS and hold +6.8 ps at FF (+61.9 and +7.2 ps in release 1.1). The revised top's whole run reads setup +91.5 ps at SS and hold +7.1 ps at FF with the lanes by their views, and the base top's +153.6 and +7.1 ps (+144.3 and +7.3 ps in release 1.1). The revised top's worst setup path is the revision's clear, from the register port's address register to the flag. «FLAT_INTEGRATION»
+The top's layout reads the lane's slow and fast views. Sign-off timed both modes at all three corners. The lane's whole run reads setup +54.8 ps at SS and hold +6.8 ps at FF (+61.9 and +7.2 ps in release 1.1). The revised top's whole run reads setup +91.5 ps at SS and hold +7.1 ps at FF with the lanes by their views, and the base top's +153.6 and +7.1 ps (+144.3 and +7.3 ps in release 1.1). The revised top's worst setup path is the revision's clear, from the register port's address register to the flag. The flat cluster with the revised top reads setup +54.81 ps at SS and hold +6.83 ps at FF in ``func`` in OpenSTA (``make flat-timing-sta``), and +54.75 and +5.34 ps in the router's timer (``make flat-timing``), against +61.86 and +7.23 ps in release 1.1.
 
 The hand-off views are built by ``make views`` under ``build/views/rdo_cluster`` and ``build/views/rdo_lane``. The target passed in the run, as in release 1.0's. The views are, for the cluster and for the lane:
 

@@ -177,7 +177,7 @@ A sign-off run of the revision's logic, timing and layout checks alone (``--only
 Release run
 -----------
 
-``make signoff`` was run from a fresh clone of commit ``35b156b`` with an empty build folder, 8 threads and ``SIGNOFF_RECORD=1``, which wrote ``runs/signoff.csv`` (committed after the run). It built both levels in 2.5 minutes and the revised top in 29 s, and signed off the lane, the base top and the revised top. «STEPS»
+``make signoff`` was run from a fresh clone of commit ``35b156b`` with an empty build folder, 8 threads and ``SIGNOFF_RECORD=1``, which wrote ``runs/signoff.csv`` (committed after the run). It built both levels in 2.5 minutes and the revised top in 29 s, and signed off the lane, the base top and the revised top. It took 10,527 s (2 h 55 min), and 23 of its 25 steps pass. The two others are the sign-offs of the two tops, which end SIGNOFF OPEN on their DRC rows, the ``tool:`` rows of ``signoff/pending``; the script counts only SIGNOFF PASS.
 
 ::
 
@@ -225,7 +225,37 @@ The revision's ``frozen`` check compared the revised top with the base's routed 
 
 The revised top's worst setup path is new: from ``u_regs.acc_addr[3]`` through the STATUS decode, the two buffers that carry the clear 195 um along the spine, and the flag's next-state gates into the flag's spare flop ``spare_17_dffhqn_1``, +91.5 ps. The base's worst path, from ``rec_ready`` to ``u_collect.rec_rd[0]``, stays at +153.9 ps. The revised top has two more timed endpoints, among them the flag's flop, whose data input was tied in the base, and its exceptions cover two more endpoints. We did not trace which.
 
-FLAT_RUN
+The project's checks ran on the revised top. Every one passed: the DRC stand-in on both tops' runs (each also failing its fault run with a marker in the spine), the SLVT share (lane 4.6% of 75,235 cells, top 4.2% of 27,274), the lane's utilization (54.49%), the reset simulations of the RTL and of both netlists, the scan shift through all 20 chains of the revised top (7,942 shifts, no wrong bit), the flat timing in both timers, the clock check, the hand-off views and the drop reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat cluster
+     - Release 1.1 (``3d4ff43``)
+     - Base (``6742c20``)
+     - Revised top (``35b156b``)
+   * - OpenSTA: func SS setup, func FF hold, shift FF hold
+     - +61.86, +7.23, +7.23 ps
+     - +54.81, +6.83, +6.83 ps
+     - +54.81, +6.83, +6.83 ps
+   * - Router's timer: func SS setup, func FF hold, shift FF hold
+     - +61.79, +7.24, +7.24 ps
+     - +54.75, +5.26, +5.26 ps
+     - +54.75, +5.34, +5.34 ps
+   * - Negative arc delays in func at SS and FF: router's timer, OpenSTA
+     - not counted (release 1.0's layout: 100 and 104, none)
+     - none, none
+     - none, none
+   * - Clock insertion, skew at SS
+     - 467.7 ps, 79.3 ps
+     - 483.4 ps, 78.0 ps
+     - 485.4 ps, 78.5 ps
+   * - Worst stacked drop at 1.25 times the power
+     - VSS 2.710% (``u_lane_4``), VDD 2.363% (``u_lane_0``)
+     - VSS 2.648% (``u_lane_4``), VDD 2.393% (``u_lane_0``)
+     - VSS 2.648% (``u_lane_4``), VDD 2.393% (``u_lane_0``)
+
+The flat timing of the revised top equals the base's in OpenSTA, whose worst paths lie in the lanes. The router's timer puts the FF hold 2 ps under OpenSTA's in both builds. Neither timer gives any arc delay below zero, in 22,444,856 entries of the router's SDF and 22,473,468 of OpenSTA's at each corner, where release 1.0's layout had 100 and 104 in the router's (``runs/flat_timing_sta.rst``). These files hold 3.1 million entries fewer than release 1.0's, and the full adder ``_089301_`` that carried most of those negative delays was not looked up, so the cause of the change was not traced. The base's figures come from runs of ``make flat-timing`` and ``make flat-timing-sta`` with ``FLAT_SDF`` in the base's clean run folder, after that run.
 
 Mutant survivors
 ----------------
