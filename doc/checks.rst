@@ -188,6 +188,8 @@ In the clean run of commit ``9ed57e7``:
      - the same, 142,391 clock pins
      - PASS, insertion 490.2 ps, skew 81.4 ps
 
+In release 1.2's run at ``35b156b`` every script passed on the lane and on the revised top: ``check_slvt.py`` (lane 4.6% of 75,235 cells, top 4.2% of 27,274), ``check_utilization.py`` (54.49%), ``check_drc_macros.py`` on both tops' runs (32,624 markers each, all over the SRAMs), ``reset_xsim.sh`` on the RTL and both netlists, ``scan_shift_sim.sh`` on the lane and on the revised top (20 chains, 7,942 shifts, no wrong bit), ``flat_timing.tcl`` in both timers (func SS setup +54.81 ps and FF hold +6.83 ps in ``sta``, +54.75 and +5.34 ps in the router's timer), ``sdf_arcs.py`` (no negative arc delay in either timer at SS or FF) and ``clock_check.tcl`` (insertion 485.4 ps, skew 78.5 ps). ``make equivalence-eco`` proved the revised top equal to the patched RTL at ``e81c467`` and failed the copy with a port driver inverted (``runs/release_1_2.rst``).
+
 The thinnest flat hold (+3.13 ps) is set in every lane by ``u_cost.square[1][1]`` to ``u_cost.pair_sum[1]``, a path that the lane's own sign-off timing puts at +19.5 ps. The difference is one full-adder arc to which the flat timer gives a negative delay, so the flat figure is pessimistic there (``runs/third_pass.rst``, section Flat timing and clock). ``sta`` gives the same cluster +6.83 ps at FF, on a path of the top (``runs/flat_timing_sta.rst``).
 
 The flat timing check first failed on the build of ``5008684``, since it counted the reserved inputs ``res_data[63:48]``, which no pin reads, as drivers without parasitics. Such ports now pass like an unused SRAM output. In the clean run the flat scripts read the outputs of both levels' whole sign-off runs.

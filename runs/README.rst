@@ -369,3 +369,23 @@ Release 1.0 is the build of commit ``db1b12f``, with its records complete at ``a
      - n/a
      - n/a
      - ``release_1_2.rst``
+   * - lane, base top and revised top, release 1.2 ``SIGNOFF_RECORD=1 make signoff`` from an empty build folder
+     - ``35b156b``
+     - lane SIGNOFF PASS (28 checks), base top and revised top SIGNOFF OPEN (28 and 29 checks pass, drc open); revision: 0 cells added, removed, moved or resized, 141 nets rerouted; project checks all pass; 23 of 25 steps in 10,527 s
+     - +54.8 / +153.6 / +91.5 (sign-off); flat +54.8
+     - 0
+     - +6.8 / +7.1 / +7.1 (sign-off); flat +6.8 (OpenSTA)
+     - 0
+     - 0 / 32,624 / 32,624 (M4.W.3)
+     - 14,090 / 3,304 + 8 lanes, spares 742 / 378
+     - ``release_1_2.rst``
+   * - CI, ``.ci/run`` on a fresh clone
+     - ``160d26d``
+     - with the patched bench and the patched model's checks: 15 of 15 steps pass in 908 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_2.rst``

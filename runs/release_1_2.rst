@@ -266,6 +266,11 @@ In the release run both cluster configurations drew the same 50 mutants (the rev
 
 No mutant of either draw lies in the revision's new logic, so the mutation check says nothing of the patched bench's strength there. That rests on the assertions in the RTL patch and on the bench's own fault runs (``tests/README.rst``, Metal revision runs).
 
+CI
+--
+
+``.ci/run`` passed from fresh clones with empty build folders and an empty ``HOME``: 14 of 14 steps in 991 s at ``6f6d0e4``, and 15 of 15 in 908 s at ``160d26d``, which adds the patched model's checks. The commits after ``160d26d`` change documents and records only.
+
 Not run or not checked
 ----------------------
 
