@@ -363,68 +363,6 @@ equivalence-top: top
 	@echo "equivalence of rdo_cluster: $(TOP_EQUIVALENCE)"
 	@$(call prove_equivalence,$(TOP_EQUIVALENCE),rdo_cluster,$(TOP_RESULTS)/6_final.odb,res_ready,--blackbox rdo_lane --remove-port scan_out,$(TOP_FILES))
 
-# METAL REVISION
-# The base stays as committed, so make rebuilds it. The patches in eco/
-# change a copy of the RTL, the testbench and the reference model in
-# build/eco/src. The copy is synthesized for the equivalence of the
-# revision, and eco/revision.tcl maps the change onto the routed top's
-# spare cells in the flow variant eco, from which the flow's final report
-# and GDS steps write the revised top.
-ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
-ECO_STAMPS := $(ECO)/stamps
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN := designs/rdo_cluster_eco.json
-ECO_FILES = $(call json_list,$(ECO_DESIGN),files)
-ECO_RESULTS := $(TOP_ORFS)/results/asap7/rdo_cluster/eco
-ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco ECO_BASE=$(TOP_RESULTS)
-
-.PHONY: eco-src eco-synth eco
-eco-src:
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tb model $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$patch \
-		|| { echo "$$patch does not apply"; exit 1; }; done
-	@echo "$(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
-
-$(ECO_STAMPS)/synth.in: eco-src FORCE
-	$(call stamp,$@,$(ECO_DESIGN) $(ECO_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION) $(BUILD_SETTINGS))
-$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.in
-	@mkdir -p $(ECO)/synth $(ECO)/logs
-	@echo "synthesis of the revised rdo_cluster, rdo_lane as a black box: $(ECO)/logs/synth.log"
-	@$(call logged,$(call synth_env,rdo_cluster,$(ECO)/synth,$(TOP_SDC),$(ECO_FILES),,rdo_lane,) \
-		$(SYNTHESIZE),$(ECO)/logs/synth.log)
-	@grep -h "^cells\|^registers\|^area\|^worst" $(ECO)/synth/synth_results.txt
-	@cp $< $@
-
-$(ECO_STAMPS)/layout.in: $(TOP_STAMPS)/final.done $(ECO_STAMPS)/synth.done FORCE
-	$(call stamp,$@,$(TOP_STAMPS)/final.done $(ECO_STAMPS)/synth.done eco/revision.tcl $(TOP_FLOW_FILES),$(PNR_VERSION))
-$(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.in
-	@rm -rf $(ECO_RESULTS) $(TOP_ORFS)/logs/asap7/rdo_cluster/eco $(TOP_ORFS)/reports/asap7/rdo_cluster/eco
-	@mkdir -p $(ECO_RESULTS)
-	@echo "metal revision of rdo_cluster: $(ECO)/logs/revision.log"
-	@$(call logged,$(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/revision.tcl) RUN_LOG_NAME_STEM=revision,$(ECO)/logs/revision.log)
-	@grep -h "^Revision" $(ECO)/logs/revision.log
-	@echo "final report and GDS of the revised rdo_cluster: $(ECO)/logs/final.log"
-	@$(call logged,$(ECO_FLOW) do-6_report do-gds,$(ECO)/logs/final.log)
-	@cp $< $@
-
-eco-synth: $(ECO_STAMPS)/synth.done
-eco: $(ECO_STAMPS)/layout.done
-
-# The revised top against the patched RTL, with the lanes as boxes, as
-# equivalence-top does for the base.
-.PHONY: equivalence-eco
-equivalence-eco: eco
-	@rm -rf $(ECO)/equivalence/in && mkdir -p $(ECO)/equivalence/in
-	@echo "synthesis of the revised rdo_cluster with its stages: $(ECO)/logs/equivalence_synth.log"
-	@$(call logged,$(call synth_env,rdo_cluster,$(ECO)/equivalence/synth,$(TOP_SDC),$(ECO_FILES),,rdo_lane,) \
-		$(call synthesize_stages,$(ECO)/equivalence/in/stages),$(ECO)/logs/equivalence_synth.log)
-	@cmp -s $(ECO)/equivalence/synth/rdo_cluster.v $(ECO)/synth/rdo_cluster.v \
-		|| { echo "synthesis with stages gave another netlist than $(ECO)/synth/rdo_cluster.v"; exit 1; }
-	@echo "equivalence of the revised rdo_cluster: $(ECO)/equivalence"
-	@$(call prove_equivalence,$(ECO)/equivalence,rdo_cluster,$(ECO_RESULTS)/6_final.odb,res_ready,--blackbox rdo_lane --remove-port scan_out,$(ECO_FILES))
-
 # TOP DRC OVER THE LANES' SRAMS
 # The lane's own run takes its SRAMs as black boxes with their LEF pins.
 # The top's deck reads the lanes' GDS, in which the SRAMs have no layout,
@@ -504,7 +442,7 @@ handoff_session = mkdir -p $(VIEWS_WORK)/$(2) && $(call logged,$(1) NUM_CORES=$(
 	LOG_DIR=$(VIEWS_WORK)/$(2)/logs OBJECTS_DIR=$(VIEWS_WORK)/$(2)/objects REPORTS_DIR=$(VIEWS_WORK)/$(2)/reports \
 	run RUN_SCRIPT=$(abspath $(3)) RUN_LOG_NAME_STEM=$(4) HANDOFF_VIEW=$(4) $(5),$(VIEWS_WORK)/$(2)/$(4).log)
 LANE_SESSION = $(call handoff_session,$(LANE_FLOW),rdo_lane,flow/lane/views_handoff.tcl,$(1),LANE_HANDOFF=$(LANE_HANDOFF))
-CLUSTER_SESSION = $(call handoff_session,$(ECO_FLOW),rdo_cluster,flow/cluster/views.tcl,$(1),\
+CLUSTER_SESSION = $(call handoff_session,$(TOP_FLOW),rdo_cluster,flow/cluster/views.tcl,$(1),\
 	CLUSTER_HANDOFF=$(CLUSTER_HANDOFF) LANE_HANDOFF=$(LANE_HANDOFF) HANDOFF_SRAM_LIBS="$(SRAM_LIBS)")
 
 # LANE
@@ -525,11 +463,11 @@ $(LANE_HANDOFF)/rdo_lane_%.sdc: $(LANE_HANDOFF)/rdo_lane.spef $(LANE_SDC) flow/l
 	@$(call LANE_SESSION,$*)
 
 # CLUSTER
-$(addprefix $(CLUSTER_HANDOFF)/rdo_cluster,.gds .odb .def .v): $(CLUSTER_HANDOFF)/rdo_cluster.%: $(ECO_STAMPS)/layout.done
+$(addprefix $(CLUSTER_HANDOFF)/rdo_cluster,.gds .odb .def .v): $(CLUSTER_HANDOFF)/rdo_cluster.%: $(TOP_STAMPS)/final.done
 	@mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.$* $@
+	cp $(TOP_RESULTS)/6_final.$* $@
 
-$(CLUSTER_HANDOFF)/rdo_cluster.lef $(CLUSTER_HANDOFF)/rdo_cluster.spef &: $(ECO_STAMPS)/layout.done flow/cluster/views.tcl
+$(CLUSTER_HANDOFF)/rdo_cluster.lef $(CLUSTER_HANDOFF)/rdo_cluster.spef &: $(TOP_STAMPS)/final.done flow/cluster/views.tcl
 	@echo "abstract and parasitics of rdo_cluster: $(VIEWS_WORK)/rdo_cluster/layout.log"
 	@$(call CLUSTER_SESSION,layout)
 
@@ -563,13 +501,13 @@ views: views-lane views-cluster
 # One text report for each lane placement and one for the top, a summary
 # table, and the stacked drop at each placement, the top's drop at the lane
 # added to the lane's own. They come from the runs of lane-ir and the
-# sign-off run of the cluster's metal revision (IR_TOP_RUN), which this
-# target does not start. The drop
+# cluster's whole sign-off run (IR_TOP_RUN), which this target does not
+# start. The drop
 # at the peak is scaled as each level's limits file scales it, and the
 # stacked drop there must stay within the specification's 3% per rail.
 IR_REPORTS ?= $(BUILD)/ir_reports
 IR_FAULTS = $(IR_REPORTS)/faults
-IR_TOP_RUN ?= $(BUILD)/signoff/rdo_cluster_eco
+IR_TOP_RUN ?= $(BUILD)/signoff/rdo_cluster
 IR_LANE_RUNS = $(addprefix $(LANE_IR)/u_lane_,$(LANE_PLACEMENTS))
 STACKED_DROP_PCT := 3
 IR_REPORT = $(PYTHON) scripts/ir_report.py --lane-limits signoff/rdo_lane.limits.toml \

@@ -58,7 +58,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/top"
+      "tests/cases/top",
+      "tests/cases/eco"
     ],
     "seconds": 60,
     "plusargs": [
@@ -72,7 +73,8 @@
       "+test=reset_clk",
       "+test=reset_cfg",
       "+test=directed",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=saturate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -179,7 +179,7 @@ The tables are reloaded in operation by writing CTRL with TABLE_LOAD = 1, which 
 Scan and test mode
 ------------------
 
-The six flops of the three reset synchronizers and the spare flops (53 in each lane, 27 in the top) are outside the scan chains. In the metal revision one of the top's spare flops holds STATUS bit 2, SATURATED, so the logic that sets and clears it is observed by a capture only through that flop and, one capture later, through the read data register. An ATPG run of the revision needs two capture cycles for those faults, or must count them as lost. There are 20 chains.
+The six flops of the three reset synchronizers and the spare flops (53 in each lane, 27 in the top) are outside the scan chains. From release 1.3 STATUS bit 2, SATURATED, is an ordinary register on a chain; in release 1.2's metal revision it was a spare flop outside them. There are 20 chains.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +293,7 @@ Spare cells and metal revisions
 
 From release 1.2 both levels hold spare groups of 14 cells and a tie cell, 53 in each lane (742 spare cells) and 27 in the top (378), laid on grids of 25 and 40 um so that every site has a group within 16.4 um in the lane and 25.5 um in the top (:doc:`physical`, section Spare cells). Their inputs are tied low, their outputs are open, and each group's flop is clocked by the ungated ``clk`` and is not on a scan chain. A later fix can therefore be made on metal only, as release 1.2's revision was made: ``eco/revision.tcl`` rewires spares of the routed top and routes only the nets that it touched, and ``signoff/rdo_cluster_eco.toml`` holds the base's cells, places, pins, outline, ports and clock tree unchanged.
 
-The hand-off views of release 1.2 are those of the revised top, which uses 63 of the top's spares and leaves 315. The lanes are not revised, so the chip's copy of the lane's views and GDS is the same for the base and the revision. The revised top's flag flop is one more register outside the scan chains, which a test program of the chip must allow for (see Scan and test mode).
+The hand-off views of release 1.2 are those of the revised top, which used 63 of the top's spares and left 315. From release 1.3 the flag is built from the RTL and every spare of both levels is free again.
 
 Open items
 ----------

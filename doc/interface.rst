@@ -212,7 +212,7 @@ All configuration state is held in the ``clk`` domain. A simple access takes a f
      - STATUS
      - RO, write clears ``[2]``
      - 0x3
-     - ``[0]`` DRAINED: no block is staged or in a lane, and every accepted block has been scored. ``[1]`` EMPTY: no block is anywhere in the cluster, output buffers included. ``[2]`` SATURATED (metal revision only, see `Saturation flag`_): a cost record with a saturated cost has transferred since the bit was last cleared.
+     - ``[0]`` DRAINED: no block is staged or in a lane, and every accepted block has been scored. ``[1]`` EMPTY: no block is anywhere in the cluster, output buffers included. ``[2]`` SATURATED (see `Saturation flag`_): a cost record with a saturated cost has transferred since the bit was last cleared.
    * - 0x005
      - DROPPED
      - RO, write clears
@@ -221,8 +221,8 @@ All configuration state is held in the ``clk`` domain. A simple access takes a f
    * - 0x006
      - ID
      - RO
-     - 0x5244_4F01
-     - identification and version. The metal revision of release 1.2 reads 0x5244_4F02.
+     - 0x5244_4F02
+     - identification and version. Releases 1.0 and 1.1 and the base of release 1.2 read 0x5244_4F01.
    * - 0x200 to 0x21F
      - RATE
      - WO
@@ -234,7 +234,7 @@ All configuration state is held in the ``clk`` domain. A simple access takes a f
      - none
      - LFNST kernel memory, see below
 
-Unused bits read as 0 and writes to them are ignored. A read of a write-only or unused address returns 0 at once. A write to an unused or read-only address other than DROPPED, and in the metal revision STATUS, is acknowledged and has no effect.
+Unused bits read as 0 and writes to them are ignored. A read of a write-only or unused address returns 0 at once. A write to an unused or read-only address other than DROPPED and STATUS is acknowledged and has no effect.
 
 Kernel memory
    Address ``0x400 + 4a + p`` is part ``p`` (bits ``[32p+31:32p]``) of the 128-bit kernel word ``a`` (0 to 255). Each part write takes effect on its own, so the four parts may be written in any order. Kernel ``K = 2 x set + k`` (``k`` = 0 for candidate 5, 1 for candidate 6) occupies words ``32K`` to ``32K+31``. Row ``r`` (0 to 7) of kernel ``K`` is words ``32K + 4r + w``. Words ``w`` = 0 to 2 hold coefficients ``16w`` to ``16w+15`` of row ``r`` of the 48-input kernel of 8x8 blocks, coefficient ``j`` at bits ``[8(j%16)+7 : 8(j%16)]``. Word ``w`` = 3 holds the 16 coefficients of row ``r`` of the 16-input kernel of 4x4 blocks, coefficient ``j`` at bits ``[8j+7:8j]``. Coefficients are 8-bit two's complement.
@@ -245,7 +245,7 @@ Rate table
 Saturation flag
 ---------------
 
-Release 1.2 is changed after layout by a metal-only revision, which adds STATUS bit 2 and reads 0x5244_4F02 from ID. Without the revision (ID 0x5244_4F01) the bit reads 0 and a write to STATUS has no effect.
+STATUS bit 2 came with ID 0x5244_4F02, by a metal revision in release 1.2 and from the RTL since release 1.3. A design that reads ID 0x5244_4F01 reads the bit as 0 and ignores a write to STATUS.
 
 SATURATED is held in the ``clk`` domain and changes only at ``clk`` edges, as follows.
 
@@ -283,7 +283,7 @@ Resets
 ``cfg_rst_n`` alone
    ``cfg_ack`` is low from the clock edge at which the synchronized ``cfg_rst_n`` asserts. The reset is also synchronized into ``clk``, where it returns an access in progress to idle and clears the acknowledge. An aborted write to CTRL has already set TABLE_LOAD. A table write that waits for the drain is not performed, unless the ``clk`` side sees the cluster drained in the cycle before the reset takes effect there. The registers, the tables, the blocks in the cluster and the stream traffic are unaffected.
 
-   An access that was in flight when ``cfg_rst_n`` asserted may or may not have been performed, and software must not assume either. Any register write can be repeated with the same result, except that a repeated table write made while TABLE_LOAD is clear counts twice in DROPPED, and that in the metal revision a repeated write to STATUS also clears a saturation that arrived after the first. Software therefore reads STATUS again before it repeats such a write.
+   An access that was in flight when ``cfg_rst_n`` asserted may or may not have been performed, and software must not assume either. Any register write can be repeated with the same result, except that a repeated table write made while TABLE_LOAD is clear counts twice in DROPPED, and that a repeated write to STATUS also clears a saturation that arrived after the first. Software therefore reads STATUS again before it repeats such a write.
 
    After the reset, the ``cfg_clk`` side ignores ``cfg_req`` until it reads the ``clk`` side's acknowledge low. The first request can be taken at the fourth ``cfg_clk`` edge after the synchronized reset releases, or later while the ``clk`` side still shows an acknowledge. A request raised before then is held by the master and taken at that point, so the first access after the reset gets its own acknowledge and data.
 

@@ -383,7 +383,7 @@ Connections
 Cost
    The spares are added after the core is sized, so the outlines of release 1.1 stay. The routed lane's utilization rose from 54.30% to 54.49%: its spares take 91.2 um2 of the 29,593 um2 core, and repair took 35 um2 less than in release 1.1 (``scripts/check_utilization.py``, run at ``35b156b``). The gates' inputs never switch, so the gates add only leakage. The spare flops' clock pins toggle every cycle, 27 in the top and 53 in each lane, about 0.5 mW in the cluster, which the power and drop runs include.
 
-Release 1.2's metal revision (:doc:`spec`, section Metal revision) needs one flop and 54 two- and three-input gates and inverters in the top, built from QN outputs: 27 for the 29-bit compare of the cost field and the transfer, 16 for the address decode of STATUS and ID, 4 for the flag's next state and 7 for the read data. The cost record's registers (x = 440 um) and the register port's (x = 245 um) stand 195 um apart along the spine, so 8 spare buffers carry the long nets. The 63 cells came from the 10 spine groups between x = 178 and 535 um, and 315 of the top's 378 spares remain for later changes (``eco/revision.tcl``, ``runs/release_1_2.rst``).
+Release 1.2's metal revision of the saturation flag (:doc:`spec`, section Saturation flag; built from the RTL since release 1.3) needed one flop and 54 two- and three-input gates and inverters in the top, built from QN outputs: 27 for the 29-bit compare of the cost field and the transfer, 16 for the address decode of STATUS and ID, 4 for the flag's next state and 7 for the read data. The cost record's registers (x = 440 um) and the register port's (x = 245 um) stand 195 um apart along the spine, so 8 spare buffers carry the long nets. The 63 cells came from the 10 spine groups between x = 178 and 535 um, and 315 of the top's 378 spares remain for later changes (``eco/revision.tcl``, ``runs/release_1_2.rst``).
 
 Flow
 ----

@@ -185,17 +185,14 @@ Rings
 4x4 rate
    Dispatch sends each candidate to the lowest-numbered lane that is ready, and a lane stays ready until its eight slots or its ring words are used. A 4x4 block that enters an empty cluster therefore goes whole to lane 0, and candidates 5 and 6, the LFNST ones, reach one lane five cycles apart. A busy lane reports a 4x4 candidate every 43.8 cycles in release 1.0 and every 50.9 in release 1.1 (stream bench), because its LFNST candidates take longer than 32 cycles in the inverse fill stage (already 42 cycles in release 1.0) and, in release 1.1, in the forward LFNST (79 cycles from first input to last output, against 53). A block takes about 500 cycles from its first beat to its cost record, and the scoreboard holds eight blocks, so the stream settles near that latency divided by eight. ``tests/rdo_cluster_stream_tb.sv`` streams 96 4x4 blocks with all seven candidates and measures 69.5 cycles a block (61.4 in release 1.0). It fails above 103 cycles a block, the rate of a 1080p60 stream of 4x4 blocks (7.78 M blocks a second at 800 MHz).
 
-Metal revision
---------------
+Saturation flag
+---------------
 
-Release 1.2 has a base and a metal revision of that base. The base adds spare cells to both levels and changes no logic (``doc/physical.rst``, section Spare cells). The revision then changes the top by metal only, the way a fix after tape-out is made, and leaves the lanes as they are. It makes two changes, which :doc:`interface` specifies:
+Release 1.2 added the flag by a metal revision of its routed top. Release 1.3 builds it into the top from its RTL, with the same function and register map (ID 0x5244_4F02), and :doc:`interface` specifies it:
 
-* ID reads 0x5244_4F02 in place of 0x5244_4F01.
 * STATUS bit 2, SATURATED, is set by a cost record whose cost field is 2^29 - 1 and cleared by a write to STATUS or by ``rst_n``.
 
-In the RTL the flag is one register in ``u_regs``. The top module compares the cost field at each transfer on the cost stream, as seen at the ports, and gives ``u_regs`` a one-cycle pulse at each saturated transfer, which sets the flag. A write to STATUS performed in the same cycle clears it only without that pulse. The read data takes the flag into bit 2 of STATUS. The register is not on a scan chain, because the revision wires it from a spare flop, which the chains leave out. It changes no path of the existing chains.
-
-The base's RTL, testbenches and layout scripts stay as they are, so ``make`` builds the base. The changes to RTL, testbenches and the reference model are patches in ``eco/``, which ``make eco`` applies to a copy in the build folder before it maps the change onto the top's spare cells. The revision has its own sign-off configuration, ``signoff/rdo_cluster_eco.toml``, with the same limits.
+In the RTL the flag is one register in ``u_regs``. The top module compares the cost field at each transfer on the cost stream, as seen at the ports, and gives ``u_regs`` a one-cycle pulse at each saturated transfer, which sets the flag. A write to STATUS performed in the same cycle clears it only without that pulse. The read data takes the flag into bit 2 of STATUS. The register is an ordinary functional register of the top: the layout flow swaps it for a scan flop and stitches it into a chain like every other, and the spare cells stay unused.
 
 Size
 ----

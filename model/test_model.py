@@ -536,7 +536,7 @@ def test_table_words():
 def test_register_reset_values():
     cluster = Cluster()
     expected = {0x000: 0x1, 0x001: 0x00, 0x002: 0x000000, 0x003: 0x7F,
-                0x004: 0x3, 0x005: 0x0000, 0x006: 0x52444F01}
+                0x004: 0x3, 0x005: 0x0000, 0x006: 0x52444F02}
     for addr, value in expected.items():
         assert cluster.read(addr) == value, hex(addr)
     for addr in (0x007, 0x100, 0x200, 0x21F, 0x400, 0x7FF, 0x800, 0xFFF):
@@ -548,7 +548,30 @@ def test_register_reset_values():
     cluster.write(0x004, 0)
     cluster.write(0x006, 0)
     assert cluster.read(0x001) == 0x3F and cluster.read(0x002) == 0xFFFFFF
-    assert cluster.read(0x004) == 0x3 and cluster.read(0x006) == 0x52444F01
+    assert cluster.read(0x004) == 0x3 and cluster.read(0x006) == 0x52444F02
+
+
+def test_saturated_flag():
+    # Worst rates at the lowest QP and the largest lambda saturate an 8x8 block's cost.
+    tables = Tables([255] * 128, Tables.random(7).kernels8, Tables.random(7).kernels4)
+    rng = random.Random(63)
+    cluster = Cluster()
+    cluster.load(tables)
+    cluster.write(0x002, (1 << 24) - 1)
+    small = cluster.push_block([1] * 16, 4, 0, 0)
+    assert small['cost_record'] & 0x1FFFFFFF != 0x1FFFFFFF
+    assert cluster.read(0x004) == 0x3
+    record = cluster.push_block(random_block(rng, 8), 8, 1, 0)['cost_record']
+    assert record & 0x1FFFFFFF == 0x1FFFFFFF
+    assert cluster.read(0x004) == 0x7
+    cluster.push_block([1] * 16, 4, 0, 0)
+    assert cluster.read(0x004) == 0x7
+    cluster.write(0x004, 0x5A5A5A5A)
+    assert cluster.read(0x004) == 0x3
+    cluster.push_block(random_block(rng, 8), 8, 1, 0)
+    assert cluster.read(0x004) == 0x7
+    cluster.reset()
+    assert cluster.read(0x004) == 0x3
 
 
 def test_dropped_counter():

@@ -72,6 +72,11 @@ module rdo_cluster (
   logic [10:0] load_addr_next;
   logic [31:0] load_data_next;
 
+  // SATURATED COST RECORDS
+  logic cost_saturated;
+
+  assign cost_saturated = cost_valid && cost_ready && cost_data[28:0] == 29'h1FFF_FFFF;
+
   rdo_regs u_regs (
     .cfg_clk         (cfg_clk),
     .cfg_rst_n       (cfg_side_rst_n),
@@ -91,6 +96,7 @@ module rdo_cluster (
     .drained         (drained),
     .closed          (closed),
     .empty           (empty),
+    .cost_saturated  (cost_saturated),
     .load_valid_next (load_valid_next),
     .load_addr_next  (load_addr_next),
     .load_data_next  (load_data_next)

@@ -21,6 +21,7 @@ module rdo_regs (
   input  logic        drained,
   input  logic        closed,
   input  logic        empty,
+  input  logic        cost_saturated,  // a saturated cost record transfers
 
   output logic        load_valid_next,
   output logic [10:0] load_addr_next,
@@ -196,6 +197,38 @@ module rdo_regs (
     end
   end
 
+  // SATURATED
+  // A record that transfers in the cycle of a clearing write wins, so that
+  // no saturation is lost to a clear.
+  logic saturated;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else if (cost_saturated) begin
+      saturated <= 1'b1;
+    end else if (writing && is_status) begin
+      saturated <= 1'b0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  logic set_last;
+  logic clear_last;
+
+  always_ff @(posedge clk) begin
+    set_last   <= rst_n && cost_saturated;
+    clear_last <= rst_n && !cost_saturated && writing && is_status;
+    if (set_last) begin
+      assert (saturated);
+    end
+    if (clear_last) begin
+      assert (!saturated);
+    end
+  end
+`endif
+
   // READ DATA
   always_ff @(posedge clk) begin
     if (state == DECODE && !acc_we) begin
@@ -208,11 +241,11 @@ module rdo_regs (
       end else if (is_mask) begin
         rdata_q <= {25'd0, mask_q, 1'b1};
       end else if (is_status) begin
-        rdata_q <= {30'd0, empty_q, drained_q};
+        rdata_q <= {29'd0, saturated, empty_q, drained_q};
       end else if (is_dropped) begin
         rdata_q <= {16'd0, dropped};
       end else if (is_id) begin
-        rdata_q <= 32'h5244_4F01;
+        rdata_q <= 32'h5244_4F02;
       end else begin
         rdata_q <= 32'd0;
       end

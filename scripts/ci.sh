@@ -47,12 +47,6 @@ lane_stream() {
     step lane early_rdo_lane make early-lane
     step lane early_rdo_cluster make early-cluster
 
-    # METAL REVISION
-    # The patched testbench on the patched copy of the RTL, and the patched
-    # reference model's own checks.
-    step lane eco_bench bash -c "make eco-src && signoff run signoff/rdo_cluster_eco.toml --only lock,design,bench \
-        --out $out/signoff_rdo_cluster_eco -j 4"
-    step lane eco_model python3 build/eco/src/model/test_model.py
 }
 
 start=$SECONDS
@@ -66,7 +60,7 @@ cat "$out"/*.verdicts > "$out/verdicts"
 passed=$(grep -c '^PASS' "$out/verdicts")
 failed=$(grep -c '^FAIL' "$out/verdicts")
 grep '^FAIL' "$out/verdicts" | sed 's/^FAIL  /failed: /'
-expected=15
+expected=13
 if [ $((passed + failed)) -ne $expected ]; then
     echo "$((passed + failed)) of $expected steps reported"
     failed=$((failed + expected - passed - failed))

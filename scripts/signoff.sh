@@ -55,19 +55,12 @@ wait $lane_ir_pid
 # TOP
 step main signoff_rdo_cluster signed_off "$logs/signoff_rdo_cluster.log" signoff/rdo_cluster.toml
 
-# METAL REVISION
-# Built on the routed base top. The hand-off views, the flat checks and
-# the drop reports below take the revised top.
-step main build_eco make eco
-step main signoff_rdo_cluster_eco signed_off "$logs/signoff_rdo_cluster_eco.log" signoff/rdo_cluster_eco.toml
-
 # OWN CHECKS
 lane_def=build/lane/orfs/results/asap7/rdo_lane/base/6_final.def
-top_def=build/top/orfs/results/asap7/rdo_cluster/eco/6_final.def
+top_def=build/top/orfs/results/asap7/rdo_cluster/base/6_final.def
 lane_netlist=build/signoff/rdo_lane/layout/final.v
-top_netlist=build/signoff/rdo_cluster_eco/layout/final.v
+top_netlist=build/signoff/rdo_cluster/layout/final.v
 step main drc_macros make check-drc-macros
-step main drc_macros_eco make check-drc-macros DRC_TOP_RUN=build/signoff/rdo_cluster_eco
 step main slvt_lane python3 scripts/check_slvt.py "$lane_def"
 step main slvt_top python3 scripts/check_slvt.py "$top_def"
 step main utilization_lane python3 scripts/check_utilization.py "$lane_def"
@@ -80,13 +73,11 @@ step main scan_lane bash scripts/scan_shift_sim.sh --lane-netlist "$lane_netlist
 step main scan_top bash scripts/scan_shift_sim.sh --cluster-netlist "$top_netlist" --lane-netlist "$lane_netlist"
 # Both timers also write their delays, and the negative arc delays of
 # each are counted against the other's in func mode at both corners.
-export FLAT_TOP_DIR=build/signoff/rdo_cluster_eco
 step main flat_timing env FLAT_SDF=build/checks/sdf/router make flat-timing
 step main flat_timing_sta env FLAT_SDF=build/checks/sdf/sta make flat-timing-sta
 step main negative_arcs bash -c 'for corner in SS FF; do python3 scripts/sdf_arcs.py build/checks/sdf/router_func_$corner.sdf \
     build/checks/sdf/sta_func_$corner.sdf --names router sta || exit 1; done'
 step main flat_clock make flat-clock
-unset FLAT_TOP_DIR
 
 # HAND-OFF
 step main views make views
@@ -97,7 +88,7 @@ cat "$logs"/*.verdicts > "$logs/verdicts"
 passed=$(grep -c '^PASS' "$logs/verdicts")
 failed=$(grep -c '^FAIL' "$logs/verdicts")
 grep '^FAIL' "$logs/verdicts" | sed 's/^FAIL  /failed: /'
-expected=25
+expected=22
 if [ $((passed + failed)) -ne $expected ]; then
     echo "$((passed + failed)) of $expected steps reported"
     failed=$((failed + expected - passed - failed))
