@@ -20,7 +20,7 @@ LANE_KEEP_MODULES ?=
 $(shell [ -e $(BUILD) ] || mkdir -p $(BUILD))
 
 .PHONY: all tool-check synth-lane floorplan-lane place-lane lane lane-views synth-top floorplan-top place-top cts-top route-top top \
-	bump-map lane-feeds check-power-scripts equivalence-lane equivalence-top check-floorplan-lane early-lane early-cluster \
+	bump-map lane-feeds check-power-scripts power-breakdown equivalence-lane equivalence-top check-floorplan-lane early-lane early-cluster \
 	ci signoff clean FORCE
 all: lane
 
@@ -410,6 +410,37 @@ flat-timing-sta:
 
 flat-clock:
 	$(FLAT_TIMER) scripts/clock_check.tcl
+
+# WORKLOAD POWER BREAKDOWN
+# scripts/power_split.tcl reads the database, parasitics and activity of a
+# level's whole sign-off run and writes each instance's power and each
+# register's clock-pin part. scripts/power_breakdown.py sums them into
+# groups that must add up to the run's power_mw, and must fail on a copy of
+# the lane's split in which one instance's power differs from the run's.
+POWER_BREAKDOWN ?= $(BUILD)/power_breakdown
+POWER_LEVELS := rdo_lane rdo_cluster
+.PHONY: power-breakdown
+power-breakdown:
+	@for level in $(POWER_LEVELS); do \
+		run=$(BUILD)/signoff/$$level; out=$(POWER_BREAKDOWN)/$$level; \
+		rm -rf $$out && mkdir -p $$out; \
+		echo "power split of $$run: $$out/split.log"; \
+		POWER_RUN=$$(realpath $$run) POWER_SPLIT_OUT=$$(realpath $$out) openroad -no_init -no_splash \
+			-threads $(NUM_CORES) -exit scripts/power_split.tcl > $$out/split.log 2>&1 \
+			&& grep -q "^POWER SPLIT FINISHED" $$out/split.log || { tail -5 $$out/split.log; exit 1; }; \
+		$(PYTHON) scripts/power_breakdown.py --split $$out --run $$run --limits signoff/$$level.limits.toml \
+			--netlist $$run/layout/final.v --json $$out/breakdown.json --title "$$level" > $$out/breakdown.rst \
+			|| { cat $$out/breakdown.rst; exit 1; }; \
+		tail -n 1 $$out/breakdown.rst; \
+	done
+	@fault=$(POWER_BREAKDOWN)/faults/other_power; rm -rf $$fault && mkdir -p $$fault && \
+		cp $(POWER_BREAKDOWN)/rdo_lane/*.tsv $$fault/ && \
+		awk -F'\t' -v OFS='\t' 'NR > 1 && !done && $$6 > 0 { $$6 = $$6 * 1.01; done = 1 } 1' \
+			$(POWER_BREAKDOWN)/rdo_lane/instances.tsv > $$fault/instances.tsv; \
+		if $(PYTHON) scripts/power_breakdown.py --split $$fault --run $(BUILD)/signoff/rdo_lane \
+			--limits signoff/rdo_lane.limits.toml > $$fault/breakdown.log 2>&1; then \
+			echo "power_breakdown.py passed a split whose power differs from the run's"; exit 1; \
+		else grep -h "^FAIL" $$fault/breakdown.log; echo "power_breakdown.py failed the altered split, as it must"; fi
 
 # HAND-OFF VIEWS
 # Each level gets a folder under VIEWS_DIR with its GDS, abstract, timing

@@ -255,6 +255,56 @@ The figures after the tree come from ``cts_post.tcl``, and the routed ones from 
 Power
 -----
 
+Workload power
+~~~~~~~~~~~~~~
+
+The sign-off command's ``power`` check gives the workload's power at SS on the routed netlist: the lane from its own bench's ``workload`` run, the top from the cluster bench's, each lane counted at its own run's figure. Release 1.2's revised top drew 441.04 mW, eight lanes of 54.02 mW and 8.87 mW of the top's own cells (release run at ``35b156b``). ``make power-breakdown`` splits such a run (``scripts/power_split.tcl`` reads the run's database, parasitics and activity; ``scripts/power_breakdown.py`` sums the groups, which must add up to the run's ``power_mw``). ``runs/power_recovery.rst`` holds the whole tables. In short, at ``35b156b``:
+
+.. list-table:: Release 1.2's workload power at SS, by group (mW)
+   :header-rows: 1
+
+   * - Group
+     - Lane
+     - Top's own cells
+     - Cluster
+   * - SRAM Liberty energy: 11 clock pins of 7 SRAMs, each edge 1.345 pJ whether or not the SRAM is enabled, and their leakage
+     - 24.62
+     - none
+     - 196.9
+   * - SRAM fixed figures of the specification (1.2, 2.0 and 3.0 mW an instance)
+     - 12.80
+     - none
+     - 102.4
+   * - register clock pins (15,369 and 6,667 registers)
+     - 8.66
+     - 5.18
+     - 74.4
+   * - clock tree buffers
+     - 3.87
+     - 2.65
+     - 33.6
+   * - register data, combinational logic, repair buffers, spares
+     - 4.07
+     - 1.04
+     - 33.6
+   * - total
+     - 54.02
+     - 8.87
+     - 441.04
+
+Leakage is 2.06 mW of the lane, of which 0.90 mW is the SRAMs' Liberty leakage, and 0.50 mW of the top. The SRAM rows rest on the kit's SRAM views, which are typical-only estimates that the power check reads at SS. They are shown apart from the logic's rows in every table of the recovery.
+
+The lane's SRAMs are clocked every cycle, and the workload enables them rarely: the read ports of the four tile memories in 3.8% to 7.7% of cycles and their write ports in 3.8% to 30.4%, the two kernel memories in 21.1% and 18.3%, the result memory in 12.7%. Of the lane's registers, 4,736 (30.8%) sit behind the quantizer's eight clock gates, which are open in 0.3% to 15.5% of cycles. The other 10,633 are clocked every cycle at about 0.8 uW each, while all registers' data together take 0.97 mW, so most of them hold their value in most cycles. None of the top's 6,667 registers is gated.
+
+Plan
+   The target is the specification's 396.9 mW for the cluster, 44.1 mW below release 1.2. The measures, by expected saving:
+
+   1. Clock gates on the SRAMs' clock pins (lane, RTL). Acts on the SRAM Liberty energy row. Each of the 11 clock pins gets an integrated clock gate whose enable is that port's own enable, which stays on the SRAM's pin, so every access happens at the same edge as before. With the workload's enable duties the pins would draw 2.77 mW in place of 23.72 mW, so about 20.9 mW a lane and 167 mW for the cluster are expected, all of it in the estimate's rows. The gates stand where the flow now hangs each SRAM's own clock buffer, beside a leaf of the register tree, so the SRAMs keep their place in the tree's balance.
+   2. Clock gating of the lane's registers with an enable, inferred by synthesis (lane). Acts on the register clock pins and the tree buffers below the new gates. The ungated registers with an enable draw about 6.4 mW a lane at their clock pins (``u_inv`` 2.41, ``u_quant`` about 1.4, ``u_fwd`` 1.33, ``u_ctrl`` 0.59, ``u_secondary`` 0.51 mW); pipeline registers without an enable (2.45 mW) stay. Expected up to 5 mW a lane, 40 mW for the cluster, depending on how often the enables are open.
+   3. The same in the top (top). Acts on its 5.18 mW of register clock pins and 2.65 mW of tree; about 3 mW expected.
+
+   Measure 1 alone is expected to take the cluster to about 274 mW. It is taken first and judged on the lane's routed database with the power check on the workload. Measures 2 and 3 act on the logic's own rows; they are taken after measure 1 where time allows, and are not needed for the target if measure 1's saving is measured as expected. The SRAM fixed figures, the workload, its activity, the corner and the power check's settings stay as they are.
+
 Grids
 ~~~~~
 

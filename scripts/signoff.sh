@@ -78,6 +78,7 @@ step main flat_timing_sta env FLAT_SDF=build/checks/sdf/sta make flat-timing-sta
 step main negative_arcs bash -c 'for corner in SS FF; do python3 scripts/sdf_arcs.py build/checks/sdf/router_func_$corner.sdf \
     build/checks/sdf/sta_func_$corner.sdf --names router sta || exit 1; done'
 step main flat_clock make flat-clock
+step main power_breakdown make power-breakdown
 
 # HAND-OFF
 step main views make views
@@ -88,7 +89,7 @@ cat "$logs"/*.verdicts > "$logs/verdicts"
 passed=$(grep -c '^PASS' "$logs/verdicts")
 failed=$(grep -c '^FAIL' "$logs/verdicts")
 grep '^FAIL' "$logs/verdicts" | sed 's/^FAIL  /failed: /'
-expected=22
+expected=23
 if [ $((passed + failed)) -ne $expected ]; then
     echo "$((passed + failed)) of $expected steps reported"
     failed=$((failed + expected - passed - failed))
