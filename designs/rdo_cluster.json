@@ -2,6 +2,7 @@
   "top": "rdo_cluster",
   "files": [
     "rtl/rdo_clock_gate.sv",
+    "rtl/rdo_macro_clock_gate.sv",
     "rtl/rdo_tile_ram.sv",
     "rtl/rdo_result_ram.sv",
     "rtl/rdo_kernel_ram.sv",

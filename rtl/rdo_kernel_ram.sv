@@ -7,7 +7,8 @@ module rdo_kernel_ram (
   output logic [127:0] rd_data,
   input  logic         load_en,
   input  logic [9:0]   load_addr,
-  input  logic [31:0]  load_data
+  input  logic [31:0]  load_data,
+  input  logic         test_enable
 );
 
   logic         merge_valid;  // second cycle of a part load
@@ -77,12 +78,22 @@ module rdo_kernel_ram (
   assign macro_we   = merge_valid;
   assign macro_addr = merge_valid ? merge_addr : (load_en ? load_addr[9:2] : rd_addr);
 
+  // CLOCK GATE
+  logic macro_clk;
+
+  rdo_macro_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (macro_en),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
     .rd_out  (rd_data),
     .addr_in (macro_addr),
     .we_in   (macro_we),
     .wd_in   (merged_word),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_en)
   );
 

@@ -228,7 +228,8 @@ module rdo_lane #(
     .wr_data (tile0_wr_data),
     .rd_en   (tile0_rd_en),
     .rd_addr (tile0_rd_addr),
-    .rd_data (tile0_rd_data)
+    .rd_data (tile0_rd_data),
+    .test_enable (scan_en)
   );
 
   rdo_tile_ram u_fwd_tile_1 (
@@ -239,7 +240,8 @@ module rdo_lane #(
     .wr_data (ftile_wr_data),
     .rd_en   (ftile_rd_en),
     .rd_addr (ftile_rd_addr),
-    .rd_data (ftile_rd_data)
+    .rd_data (ftile_rd_data),
+    .test_enable (scan_en)
   );
 
   rdo_tile_ram u_inv_tile_0 (
@@ -250,7 +252,8 @@ module rdo_lane #(
     .wr_data (itile_wr_data),
     .rd_en   (itile_rd_en),
     .rd_addr (itile_rd_addr),
-    .rd_data (itile_rd_data)
+    .rd_data (itile_rd_data),
+    .test_enable (scan_en)
   );
 
   rdo_tile_ram u_inv_tile_1 (
@@ -261,7 +264,8 @@ module rdo_lane #(
     .wr_data (copy_wr_data),
     .rd_en   (copy_rd_en),
     .rd_addr (copy_rd_addr),
-    .rd_data (copy_rd_data)
+    .rd_data (copy_rd_data),
+    .test_enable (scan_en)
   );
 
   rdo_result_ram u_result (
@@ -270,7 +274,8 @@ module rdo_lane #(
     .we    (result_we),
     .addr  (result_addr),
     .wdata (result_wdata),
-    .rdata (result_rdata)
+    .rdata       (result_rdata),
+    .test_enable (scan_en)
   );
 
   rdo_kernel_ram u_kernel_fwd (
@@ -281,7 +286,8 @@ module rdo_lane #(
     .rd_data   (kfwd_rd_data),
     .load_en   (kl_en),
     .load_addr (kl_addr),
-    .load_data (kl_data)
+    .load_data (kl_data),
+    .test_enable (scan_en)
   );
 
   rdo_kernel_ram u_kernel_inv (
@@ -292,7 +298,8 @@ module rdo_lane #(
     .rd_data   (kinv_rd_data),
     .load_en   (kl_en),
     .load_addr (kl_addr),
-    .load_data (kl_data)
+    .load_data (kl_data),
+    .test_enable (scan_en)
   );
 
   // UNITS

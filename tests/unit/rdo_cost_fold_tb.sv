@@ -136,7 +136,8 @@ module rdo_cost_fold_tb;
       .wr_data (copy_wr_data),
       .rd_en   (copy_rd_en),
       .rd_addr (copy_rd_addr),
-      .rd_data (copy_rd_data)
+      .rd_data (copy_rd_data),
+      .test_enable (1'b0)
     );
 
     // COPY RING WRITER

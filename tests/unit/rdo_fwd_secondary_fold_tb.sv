@@ -156,7 +156,8 @@ module rdo_fwd_secondary_fold_tb;
       .rd_data   (kfwd_rd_data),
       .load_en   (load_en),
       .load_addr (load_addr),
-      .load_data (load_data)
+      .load_data (load_data),
+      .test_enable (1'b0)
     );
 
     // BEAT DRIVER

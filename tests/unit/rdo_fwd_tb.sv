@@ -93,7 +93,8 @@ module rdo_fwd_tb #(
     .wr_data (tile0_wr_data),
     .rd_en   (tile0_rd_en),
     .rd_addr (tile0_rd_addr),
-    .rd_data (tile0_rd_data)
+    .rd_data (tile0_rd_data),
+    .test_enable (1'b0)
   );
 
   rdo_tile_ram u_fwd_tile_1 (
@@ -104,7 +105,8 @@ module rdo_fwd_tb #(
     .wr_data (ftile_wr_data),
     .rd_en   (ftile_rd_en),
     .rd_addr (ftile_rd_addr),
-    .rd_data (ftile_rd_data)
+    .rd_data (ftile_rd_data),
+    .test_enable (1'b0)
   );
 
   rdo_tile_ram u_inv_tile_1 (
@@ -115,7 +117,8 @@ module rdo_fwd_tb #(
     .wr_data (copy_wr_data),
     .rd_en   (copy_rd_en),
     .rd_addr (copy_rd_addr),
-    .rd_data (copy_rd_data)
+    .rd_data (copy_rd_data),
+    .test_enable (1'b0)
   );
 
   rdo_kernel_ram u_kernel_fwd (
@@ -126,7 +129,8 @@ module rdo_fwd_tb #(
     .rd_data   (kfwd_rd_data),
     .load_en   (load_en),
     .load_addr (load_addr),
-    .load_data (load_data)
+    .load_data (load_data),
+    .test_enable (1'b0)
   );
 
   rdo_fwd_transform #(

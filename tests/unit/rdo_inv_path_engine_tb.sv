@@ -104,7 +104,8 @@ module rdo_inv_path_engine_tb;
     .rd_data   (kinv_rd_data),
     .load_en   (load_en),
     .load_addr (load_addr),
-    .load_data (load_data)
+    .load_data (load_data),
+    .test_enable (1'b0)
   );
 
   rdo_tile_ram u_tile (
@@ -115,7 +116,8 @@ module rdo_inv_path_engine_tb;
     .wr_data (itile_wr_data),
     .rd_en   (itile_rd_en),
     .rd_addr (itile_rd_addr),
-    .rd_data (itile_rd_data)
+    .rd_data (itile_rd_data),
+    .test_enable (1'b0)
   );
 
   // CANDIDATES

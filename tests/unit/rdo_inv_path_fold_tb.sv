@@ -187,7 +187,8 @@ module rdo_inv_path_fold_tb;
       .rd_data   (kinv_rd_data),
       .load_en   (load_en),
       .load_addr (load_addr),
-      .load_data (load_data)
+      .load_data (load_data),
+      .test_enable (1'b0)
     );
 
     rdo_tile_ram u_tile (
@@ -198,7 +199,8 @@ module rdo_inv_path_fold_tb;
       .wr_data (itile_wr_data),
       .rd_en   (itile_rd_en),
       .rd_addr (itile_rd_addr),
-      .rd_data (itile_rd_data)
+      .rd_data (itile_rd_data),
+      .test_enable (1'b0)
     );
 
     // LEVEL DRIVER

@@ -26,7 +26,7 @@ rm -rf "$dir"
 mkdir -p "$dir"
 
 list=$dir/files.f
-ls "$rtl_dir"/*.sv "$root"/models/*.sv > "$list"
+ls "$rtl_dir"/*.sv "$root"/models/*.sv "$root"/tests/models/*.sv > "$list"
 echo "$root/tests/unit/$top.sv" >> "$list"
 
 log=$dir/run.log

@@ -134,7 +134,7 @@ for bench in "${benches[@]}"; do
         fi
         ls "$rtl_dir"/*.sv >> "$list"
     fi
-    ls "$root"/models/*.sv >> "$list"
+    ls "$root"/models/*.sv "$root"/tests/models/*.sv >> "$list"
     for module in "${renamed[@]}"; do
         echo "$root/$dir/reference/${module}_ref.sv" >> "$list"
     done
