@@ -30,6 +30,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 export LANE_TARGET_UTIL = 0.54
 export LANE_CELL_GROWTH = 1.18
 export LANE_ASPECT = 1.6
+# Release 1.1's core, 139.968 x 222.480 um with the margins, held since the
+# SRAM clock gates of release 1.3 took the rule one width step further.
+export LANE_CORE_SIZE = 135.648 218.160
 export PRE_FLOORPLAN_TCL = $(LANE_FLOW)/core_size.tcl
 export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/scan_insert.tcl

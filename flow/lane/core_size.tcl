@@ -30,6 +30,14 @@ set height [expr {$width * $aspect}]
 # target.
 set width [expr {round($width / 0.432) * 0.432}]
 set height [expr {round($height / 2.16) * 2.16}]
+
+# FROZEN OUTLINE
+# The top is floorplanned around the lane's outline, so from release 1.3
+# the core keeps release 1.1's size and the rule above only reports.
+if {[info exists ::env(LANE_CORE_SIZE)] && $::env(LANE_CORE_SIZE) ne ""} {
+    puts [format "Lane core: the rule gives %.3f x %.3f um, the frozen outline stands" $width $height]
+    lassign $::env(LANE_CORE_SIZE) width height
+}
 set margin 2.16
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]

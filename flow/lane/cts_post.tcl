@@ -1,13 +1,14 @@
 set_wire_rc -clock -layer M5
 
-# SRAM CLOCK PINS
-# Each SRAM gets a clock buffer of its own, fed from the input net of the
-# nearest leaf buffer, so that it is clocked at that leaf's depth without
-# loading it. Hung straight on a leaf, an SRAM's 25 fF clock pins took the
-# leaf's registers to 105 ps of clock slew at TT. Leaves are found from the
-# clock port through tree buffers and inverters alone, so that no SRAM hangs
-# behind a clock gate, and only leaves driven by a buffer are taken, so that
-# the new branch keeps the leaf's polarity.
+# SRAM CLOCK GATES
+# Each SRAM clock gate is hung on the register tree near its nearest leaf
+# buffer, so that its SRAM is clocked near the registers' arrival. A gate
+# on a leaf's output would load it: the SRAMs' 25 fF clock pins took a
+# leaf's registers to 105 ps of clock slew at TT (release 1.0, without
+# gates). Leaves are found from the clock port through tree buffers and
+# inverters alone, and only leaves driven by a buffer are taken, so that
+# the new branch keeps the leaf's polarity. The gates stay where the
+# placer put them.
 proc lane_leaf_buffers {root} {
     set leaves {}
     set nets [list $root]
@@ -44,17 +45,8 @@ if {![llength $leaves]} {
     error "cts_post.tcl: the clock tree has no leaf buffers"
 }
 
-set sram_pins [dict create]
-foreach entry $::lane_sram_clocks {
-    lassign $entry inst iterm
-    dict lappend sram_pins [$inst getName] $iterm
-}
-
-# BUFx12f drives two SRAM clock pins with about the delay that a leaf's
-# BUFx6f has into its registers.
-set sram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-dict for {sram iterms} $sram_pins {
-    lassign [[lindex $iterms 0] getAvgXY] found x y
+foreach gate $::lane_sram_gates {
+    lassign [$gate getLocation] x y
     set best ""
     foreach leaf $leaves {
         lassign $leaf leaf_buffer leaf_x leaf_y
@@ -64,21 +56,71 @@ dict for {sram iterms} $sram_pins {
             set best_distance $distance
         }
     }
+    # The gate is about 25 ps slower than a tree buffer, so it takes the
+    # net one level above the leaf's input where a buffer drives that.
     set parent [[$best findITerm A] getNet]
-    set suffix [string map {. _} [regsub {\.u_macro$} $sram ""]]
-    set buffer [odb::dbInst_create $block $sram_clock_master clkbuf_sram_$suffix]
-    set net [odb::dbNet_create $block clknet_sram_$suffix]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
+    set driver [$parent getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set parent [[[$driver getInst] findITerm A] getNet]
     }
-    $buffer setLocation {*}[$best getLocation]
-    $buffer setPlacementStatus PLACED
-    puts "Lane clock: $sram on [$buffer getName], beside [$best getName] on [$parent getName]"
+    [$gate findITerm CLK] connect $parent
+    puts [format "Lane clock: %s beside %s on %s, %.1f um apart" [$gate getName] [$best getName] [$parent getName] \
+        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 global_connect
+
+# Every gate must now hang on the tree, reached from the clock port
+# through buffers alone.
+foreach gate $::lane_sram_gates {
+    set net [[$gate findITerm CLK] getNet]
+    set levels 0
+    while {$net ne "NULL" && $net ne $::lane_clock_root && $levels < 32} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set net NULL
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        incr levels
+    }
+    if {$net ne $::lane_clock_root} {
+        error "cts_post.tcl: clock gate [$gate getName] does not trace back to the clock port through buffers"
+    }
+    puts "Lane clock: [$gate getName] is $levels buffers below the clock port"
+}
+
+# ROOT BUFFER
+# The root buffer goes halfway between the clock pin and its load, and
+# above any SRAM that covers that point. Pushed beside u_result's halo at
+# the port band, where a short row's rail is fed from far away, it drew
+# 0.58% of static drop on VSS at the workload's power.
+set dbu [$block getDbUnitsPerMicron]
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set root ""
+foreach iterm [$::lane_clock_root getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set root [$iterm getInst]
+    }
+}
+if {$root eq ""} { error "cts_post.tcl: no root buffer on the clock port's net" }
+set load_xy ""
+foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set load_xy [$iterm getAvgXY]; break }
+}
+if {$load_xy eq ""} { error "cts_post.tcl: the root buffer [$root getName] drives nothing" }
+set pin_box [$clock_pin getBBox]
+set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set y [expr {([$pin_box yMin] + [lindex $load_xy 2]) / 2}]
+set halo [expr {round(2.0 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo && $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} {
+        set y [expr {[$box yMax] + $halo + round(0.27 * $dbu)}]
+    }
+}
+$root setLocation $x $y
+puts [format "Lane clock: root buffer %s at %.2f, %.2f um" [$root getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 
 # SPARE FLOPS
 # The tree stands, so the spare flops can take dont_touch now.

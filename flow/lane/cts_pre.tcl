@@ -2,11 +2,13 @@
 # platform's mean of all layers.
 set_wire_rc -clock -layer M5
 
-# SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a macro tree of their own, far
-# from the registers' latency. Their clock pins leave the net here and are
-# hung on the register tree once it is built.
-set ::lane_sram_clocks {}
+# SRAM CLOCK GATES
+# Each SRAM clock pin has a clock gate of its own in the RTL. The tree
+# builder would put the gates and SRAMs on a macro tree of their own, far
+# from the registers' latency, so the gates' clock pins leave the net here
+# and are hung on the register tree once it is built. A clock pin of an
+# SRAM that no gate drives stops the flow.
+set ::lane_sram_gates {}
 set ::lane_clock_root [[[ord::get_db_block] findBTerm clk] getNet]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -14,8 +16,17 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        lappend ::lane_sram_clocks [list $inst $iterm]
-        $iterm disconnect
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "cts_pre.tcl: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+        }
+        set gate [$driver getInst]
+        set clock [$gate findITerm CLK]
+        if {[$clock getNet] ne $::lane_clock_root} {
+            error "cts_pre.tcl: clock gate [$gate getName] is not on the clock port's net"
+        }
+        lappend ::lane_sram_gates $gate
+        $clock disconnect
     }
 }
-puts "Lane clock: [llength $::lane_sram_clocks] SRAM clock pins held back from the tree"
+puts "Lane clock: [llength $::lane_sram_gates] SRAM clock gates held back from the tree"
