@@ -161,3 +161,10 @@ reason = "bits 63:48 of the residual tag are reserved by the interface and ignor
 [[goal]]
 figure = "die_area_um2"
 max = 293157
+
+# WORKLOAD POWER
+# Release 1.3's target: 10% below release 1.2's 441.04 mW on the workload
+# at SS.
+[[goal]]
+figure = "power_mw"
+max = 396.9
