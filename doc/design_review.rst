@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started. A second set of cases (S1 to S4) came from a later reading of the plan and the requirements. The cases F1 to F5 came from a review of the fold plan of release 1.1 (:doc:`spec`, section Folded units) against the requirements and the revised specification, by a reviewer who had no part in that plan. The cases E1 to E10 came from a review of release 1.2's metal revision and spare plan (:doc:`spec`, section Metal revision, :doc:`interface`, section Saturation flag, :doc:`physical`, section Spare cells) against the requirements, by a reviewer who had no part in them. Each finding below changed the specification as stated, and each has a test or run that covers it. The last column gives the state of that test at the commit that last touched this file, and for E1 to E10 in release 1.2's run at ``35b156b``. The states come from the run of ``make signoff`` from a clean checkout of commit ``9ed57e7`` (``runs/third_pass.rst``, section Clean run), and the benches' states from that run's bench, coverage and gate-level checks of both levels.
+The plan was reviewed against the requirements before design work started. A second set of cases (S1 to S4) came from a later reading of the plan and the requirements. The cases F1 to F5 came from a review of the fold plan of release 1.1 (:doc:`spec`, section Folded units) against the requirements and the revised specification, by a reviewer who had no part in that plan. The cases E1 to E10 came from a review of release 1.2's metal revision and spare plan (:doc:`spec`, section Metal revision, :doc:`interface`, section Saturation flag, :doc:`physical`, section Spare cells) against the requirements, by a reviewer who had no part in them. The cases P1 to P13 came from a review of release 1.3's power plan (:doc:`physical`, section Power, subsection Workload power) and of the uncommitted first draft of its SRAM clock gates, made against the requirements and the specification before that change was committed, by a reviewer who had no part in the plan. Each finding below changed the specification as stated, and each has a test or run that covers it. The last column gives the state of that test at the commit that last touched this file, and for E1 to E10 in release 1.2's run at ``35b156b``. The states come from the run of ``make signoff`` from a clean checkout of commit ``9ed57e7`` (``runs/third_pass.rst``, section Clean run), and the benches' states from that run's bench, coverage and gate-level checks of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +82,7 @@ The plan was reviewed against the requirements before design work started. A sec
    * - R12
      - medium
      - A gated register bank whose enable powers up at 0 sees no clock edge during reset, so valid bits keep their power-up values. Four-state simulation hides this.
-     - Every clock gate's enable is ORed with its domain's reset inside ``rdo_clock_gate``, and reset lasts at least 16 cycles.
+     - Every register clock gate's enable is ORed with its domain's reset inside ``rdo_clock_gate``, and reset lasts at least 16 cycles. The SRAM clock gates of release 1.3 need no reset term (P4).
      - gate-level runs from random starts (sign-off), and the four-state reset simulation
      - passes at the lane (its whole sign-off, gate-level runs included), in all 22 of the top's gate-level runs, and in the reset simulation on RTL and on both routed netlists (``runs/third_pass.rst``)
    * - S1
@@ -199,3 +199,81 @@ The plan was reviewed against the requirements before design work started. A sec
      - The specification now says the first read issued after the reset ends returns 0x3, and a read that the next one follows returns 1 only if no clear or ``rst_n`` comes between.
      - patched bench ``+test=saturate`` (``rst_n`` alone in traffic, a read raised at the first ``cfg_clk`` edge after the reset)
      - passes on the patched RTL in the run at ``35b156b``
+   * - P1
+     - low
+     - A port enable that misses a cycle. The gate and the SRAM take the same enable, so the access is missed exactly as without the gate and no new failure arises.
+     - None needed. An assertion in each wrapper that the SRAM clock rises only with the enable or ``test_enable`` was suggested, and the proof that each gated wrapper equals the ungated one covers the case.
+     - ``tests/formal/prove_macro_gates.sh`` (gated wrapper equals ungated)
+     - not yet run
+   * - P2
+     - low
+     - A read in the cycle after its gate opens. The ICG latches the enable while ``clk`` is low and passes the edge that samples the SRAM's enable in the same cycle, so the read data still comes one cycle after the enable.
+     - None needed.
+     - ``tests/formal/prove_macro_gates.sh``, lane and cluster bench runs
+     - not yet run
+   * - P3
+     - medium
+     - Scan shift with the gates closed. No register changes and the chains stay as they are, but with ``scan_en`` at 1 every SRAM is clocked during shift while its enables follow the shifted state, so SRAM contents are not kept through a scan test. The gates' ENA and SE inputs are observed only through the SRAMs, and an ATPG run that does not model the SRAMs counts their cones as untestable. The specification still said that both clocks of a regfile take ``clk``.
+     - ``doc/spec.rst`` (Memories, the lane's module table, Scan) and ``doc/integration.rst`` (Scan and test mode) describe the SRAM clock gates and their test enable, and integration notes the effect on ATPG. No ATPG run is part of this project.
+     - ``scripts/scan_shift_sim.sh`` (chains unchanged)
+     - not yet run
+   * - P4
+     - medium
+     - Each reset alone. The rule that every clock gate's enable is ORed with its domain's reset does not hold for the SRAM clock gates, which have no reset term. No function fails, because the SRAMs hold no reset state and a gate passes an edge exactly when the SRAM's own enable acts on it. During reset an SRAM sees the same accesses as without the gate.
+     - The rule in ``doc/spec.rst`` (Resets) now covers the register clock gates, and the SRAM clock gates take the SRAM's own enable with no reset term. R12 is reworded the same way.
+     - ``tests/formal/prove_macro_gates.sh``
+     - not yet run
+   * - P5
+     - high
+     - In the first gated build the gates hung beside the leaf buffers, and the SRAM clock pins were reached about 32 ps after the registers' mean. Added to release 1.2's flat skew of 78.5 ps this gives about 94 ps, against the specification's 100 ps.
+     - ``flow/lane/cts_post.tcl`` hangs each gate one level above its nearest leaf buffer.
+     - the lane's clock checks, ``make flat-clock``
+     - not yet run
+   * - P6
+     - low
+     - The gates' enable timing in the first build reads +361 ps of setup and +75 ps of hold at ENA in the lane. No issue.
+     - None needed.
+     - the lane's sign-off timing checks
+     - passes in release 1.3's lane run at ``265fd2a``: setup +42.3 ps at SS, hold +6.8 ps at FF
+   * - P7
+     - medium
+     - The SRAM clock pins' slew (62 to 75 ps at SS in the first build) is not among the pins that the sign-off clock slew check reads.
+     - The gap is stated. A check of the SRAM clock pins' slew is added, or the item is listed as unchecked.
+     - a check of the SRAM clock pins' slew
+     - not yet run
+   * - P8
+     - high
+     - With the added cells the lane's core-size rule widened the core to 136.080 um, for a die of 31,236 um2, above the specification's goal of 31,141 um2.
+     - ``LANE_CORE_SIZE`` in ``flow/lane/config.mk`` freezes the core at 135.648 x 218.160 um (die 31,140 um2).
+     - the lane's goals check
+     - passes in release 1.3's lane run at ``265fd2a``: die 139.968 x 222.480 um, 31,140 um2
+   * - P9
+     - medium
+     - Nothing checked that every gate's clock input is connected after the layout rehooks it and traces back to ``clk``, and the plan's text still placed the gates beside a leaf.
+     - ``flow/lane/cts_pre.tcl`` fails if an SRAM clock pin is not driven by a gate, and ``flow/lane/cts_post.tcl`` fails if a gate's CLK is left unconnected or its net is not on the ``clk`` tree. The plan's text in ``doc/physical.rst`` is corrected.
+     - ``flow/lane/cts_pre.tcl`` and ``flow/lane/cts_post.tcl`` in the lane's build
+     - both checks ran in release 1.3's lane build at ``265fd2a``, every gate traced; the fault of a disconnected gate was seen to stop the check on a development build
+   * - P10
+     - low
+     - The plan did not name the target, the specification's cluster power of at most 396.9 mW on the workload at SS (10% below release 1.2's 441.04 mW), and measure 2's unit figures add up to 6.24 mW, not 6.4.
+     - ``doc/physical.rst`` names the target and the figures, and ``runs/power_recovery.rst`` records the attempts.
+     - the cluster's ``power`` check against its goal on ``power_mw``
+     - passes in release 1.3's cluster run at ``265fd2a``: the power check counts each lane at 33.11 mW
+   * - P11
+     - low
+     - Measure 2 (register clock gating by synthesis) would need the ICG cells taken off the don't-use list, a reset term in each inferred enable, an equivalence check across the gated registers and a tree that balances the new gated branches.
+     - Not taken, since measure 1 alone meets the target.
+     - the cluster's ``power`` check
+     - not taken
+   * - P12
+     - low
+     - Measure 3 (the top) had no basis in the breakdown beyond the top's 5.2 mW of register clock pins.
+     - Not taken.
+     - the cluster's ``power`` check
+     - not taken
+   * - P13
+     - low
+     - The first draft left the new files untracked and the gate module's header too long.
+     - Both fixed before the commit.
+     - review of the committed change
+     - fixed

@@ -205,7 +205,9 @@ The chain lengths come from the placement logs of both levels in the run. The la
 
 To shift, ``scan_en`` and ``test_mode`` are held at 1, both resets are held high and both clocks run at 10 ns. ``test_mode`` bypasses the reset synchronizers, so the reset pins reach the flops directly. It is set before a test and held through it. Each scan flop inverts (its output is ``QN``), so a chain's polarity follows its number of flops. The test program takes each chain's length and polarity from the trace of ``scripts/scan_chains.py``.
 
-The lanes' clock gates take ``scan_en`` as their test enable. The top has no clock gates.
+In each lane the register clock gates and, from release 1.3, the 11 clock gates on the SRAMs' clock pins take ``scan_en`` as their test enable. The top has no clock gates.
+
+With ``scan_en`` at 1 the SRAM clock gates are open, so every SRAM is clocked during shift while its enables follow the shifted state. SRAM contents are therefore not kept through a scan test. The gates' enable and test enable inputs are observed only through the SRAMs, and an ATPG run that does not model the SRAMs counts the logic cones behind these inputs as untestable. No ATPG run is part of this project.
 
 The constraints time two modes, ``func`` and ``shift``. Capture with ``test_mode`` high is not timed as a mode of its own.
 

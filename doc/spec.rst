@@ -44,6 +44,8 @@ Lane
      - SSE of the original against the reconstructed residual, cost = SSE + lambda x bits
    * - ``rdo_tile_ram``, ``rdo_result_ram``, ``rdo_kernel_ram``
      - wrappers of the memories
+   * - ``rdo_macro_clock_gate``
+     - clock gate of one SRAM clock pin on an ``ICGx4_ASAP7_75t_L``, used 11 times in the memory wrappers
 
 A lane takes one candidate at a time from the top, as a header beat and 16 residual beats (4 for 4x4). The candidate then passes through the units in order, each working on a different candidate, so up to six candidates are in a lane at once. Every unit hands its candidate on with a descriptor of 43 bits, ``{slot[2:0], header[39:0]}``, where the header is the job header of :doc:`interface`.
 
@@ -106,7 +108,7 @@ Memories
 
 A tile is 64 values of 16 bits, 16 words of 64 bits, word ``w`` holding values ``4w`` to ``4w+3`` in raster order. The standard keeps only 8 LFNST coefficients for 4x4 and 8x8 blocks, so a kernel needs its first 8 rows. Four sets of two kernels then take 8 x (8 x 48 + 8 x 16) coefficients of 8 bits, 32,768 bits, which is one 256x128 macro. Each direction gets its own copy and each regfile has one writer. The read port of ``u_fwd_tile_0`` serves the row engine and the late copy, both inside ``rdo_fwd_transform``, and ``u_result`` is shared between its writer and the readout. Its single port serves at most 64 accesses per candidate. Slot ``s`` occupies words ``32s`` to ``32s+31``, with the levels in its words 0 to 15 (0 to 3 for 4x4) and the reconstruction in words 16 to 31 (16 to 19).
 
-Both clocks of a regfile take ``clk``. The platform's regfile model has the wrong ports and its RAM models OR a write into the old word, so the project has its own behavioural models in ``models/``. Every memory reads one cycle after its read enable.
+Every SRAM clock pin has a clock gate of its own in the memory's wrapper, 11 in a lane: ``rclk`` and ``wclk`` of each regfile and the clock of each RAM. A gate's enable is the enable of its port (``rd_en`` or ``wr_en`` of a regfile, the chip enable of a RAM), which also stays on the SRAM's own pin. The SRAM is therefore clocked only in the cycles in which it is accessed, and every access happens at the same edge as without the gate. The gates' test enable is the lane's ``scan_en``. The platform's regfile model has the wrong ports and its RAM models OR a write into the old word, so the project has its own behavioural models in ``models/``. Every memory reads one cycle after its read enable.
 
 Top
 ---
@@ -138,10 +140,10 @@ Register port crossing
    All configuration lives in the ``clk`` domain. The ``cfg_clk`` side holds only the four-phase handshake. It captures ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` when ``cfg_req`` rises and raises a request level. The ``clk`` side synchronizes that level in ``rdo_sync``, performs the access from the captured fields, which are stable by then, and raises an acknowledge level with the read data held in a register. The ``cfg_clk`` side synchronizes the acknowledge, samples the read data into ``cfg_rdata`` and raises ``cfg_ack``. Both captured buses are qualified by the synchronized level.
 
 Resets
-   Each reset pin goes through ``rdo_reset_sync``, two plain flops of its own clock, so the reset asserts and releases at a clock edge. ``test_mode`` selects the pin itself in place of the synchronizer output, which keeps the reset controllable during scan. The synchronized reset drives the synchronous resets of its domain and gates ``res_ready``, the three output valids (``clk``) and ``cfg_ack`` (``cfg_clk``), so each port stops at the edge at which the logic behind it enters reset. ``cfg_rst_n`` is also synchronized into ``clk`` to abort an access in progress there. Every clock gate's enable is ORed with its domain's reset, so gated registers see clock edges during reset.
+   Each reset pin goes through ``rdo_reset_sync``, two plain flops of its own clock, so the reset asserts and releases at a clock edge. ``test_mode`` selects the pin itself in place of the synchronizer output, which keeps the reset controllable during scan. The synchronized reset drives the synchronous resets of its domain and gates ``res_ready``, the three output valids (``clk``) and ``cfg_ack`` (``cfg_clk``), so each port stops at the edge at which the logic behind it enters reset. ``cfg_rst_n`` is also synchronized into ``clk`` to abort an access in progress there. Every register clock gate (``rdo_clock_gate``) has its enable ORed with its domain's reset, so gated registers see clock edges during reset. The SRAM clock gates have no reset term and need none. An SRAM holds no reset state, and its gate passes an edge exactly when the SRAM's own enable acts on it, so during reset the SRAM sees the same accesses as without the gate.
 
 Scan
-   The design has full scan with synchronous resets, since ASAP7's scan flops have no asynchronous reset. Only the reset synchronizers and the spare flops (``doc/physical.rst``, section Spare cells) are outside the chains. Each lane has four chains. The top joins each lane's chains with those of its column partner, so ``scan_in[4c+k]`` enters chain ``k`` of ``u_lane_c`` and leaves from chain ``k`` of ``u_lane_{c+4}`` on ``scan_out[4c+k]`` (``c`` = 0 to 3). The top keeps its own ``clk`` flops in the chains of ``scan_in[16]`` to ``scan_in[18]`` and its ``cfg_clk`` flops in the chain of ``scan_in[19]``. Clock gates take ``scan_en`` as their test enable.
+   The design has full scan with synchronous resets, since ASAP7's scan flops have no asynchronous reset. Only the reset synchronizers and the spare flops (``doc/physical.rst``, section Spare cells) are outside the chains. Each lane has four chains. The top joins each lane's chains with those of its column partner, so ``scan_in[4c+k]`` enters chain ``k`` of ``u_lane_c`` and leaves from chain ``k`` of ``u_lane_{c+4}`` on ``scan_out[4c+k]`` (``c`` = 0 to 3). The top keeps its own ``clk`` flops in the chains of ``scan_in[16]`` to ``scan_in[18]`` and its ``cfg_clk`` flops in the chain of ``scan_in[19]``. Every clock gate, the SRAM clock gates included, takes ``scan_en`` as its test enable.
 
 Folded units
 ------------

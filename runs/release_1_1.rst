@@ -90,6 +90,37 @@ The cluster's mutation check passes its bars (26 of 30 caught over all modules, 
 
 The flat timing in OpenSTA was added to ``make signoff`` after this run, and was run by hand on its build: func SS setup +61.86 ps, func FF hold +7.23 ps, shift FF hold +7.23 ps, within 0.7 ps of the router's timer (``runs/flat_timing_sta.rst``, section Release 1.1). Not run here: further DRC seeds on release 1.1, which ``runs/drc_coverage.rst`` gives for release 1.0's build.
 
+Figures
+-------
+
+Release 1.1's figures as the README of releases 1.1 and 1.2 gave them, from the clean run above. ``runs/release_1_2.rst`` (section Figures of releases 1.1 and 1.2) sets them beside release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``3d4ff43``)
+   * - Sign-off verdicts
+     - lane PASS, cluster OPEN (DRC row)
+   * - Spare cells: lane, top (groups)
+     - none
+   * - Lane cells routed, routed utilization
+     - 74,951, 54.30%
+   * - Top cells routed
+     - 26,811
+   * - Worst setup at SS: lane, top, flat in OpenSTA (router's timer)
+     - +61.9, +144.3, +61.9 ps (+61.8)
+   * - Worst hold at FF: lane, top, flat in OpenSTA (router's timer)
+     - +7.2, +7.3, +7.2 ps (+7.2)
+   * - Negative arc delays in the flat SDF, func at SS and FF: router's timer, OpenSTA
+     - 100 and 104, none (release 1.0's layout)
+   * - Power on the workload at SS, lane and cluster
+     - 54.16 mW, 441.91 mW
+   * - Worst drop at 1.25 times the power: lane, top, stacked at a placement
+     - 0.402%, 2.307%, 2.710% (VSS, ``u_lane_4``)
+   * - Cycles per 8x8 candidate (lane), per block (cluster), per 4x4 block (stream)
+     - 256, 218.5, 69.5
+
 CI
 --
 

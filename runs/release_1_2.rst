@@ -271,6 +271,176 @@ CI
 
 ``.ci/run`` passed from fresh clones with empty build folders and an empty ``HOME``: 14 of 14 steps in 991 s at ``6f6d0e4``, and 15 of 15 in 908 s at ``160d26d``, which adds the patched model's checks. The commits after ``160d26d`` change documents and records only.
 
+Figures of releases 1.1 and 1.2
+-------------------------------
+
+The README of release 1.2 gave these figures side by side. They come from the release runs at ``3d4ff43`` (``runs/release_1_1.rst``) and ``35b156b`` (section Release run), and the flat figures of the base from the run at ``6742c20``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure
+     - Release 1.1 (``3d4ff43``)
+     - Release 1.2 base (``6742c20``, run at ``35b156b``; flat figures from the run at ``6742c20``)
+     - Release 1.2, revised top (run at ``35b156b``)
+   * - Sign-off verdicts
+     - lane PASS, cluster OPEN (DRC row)
+     - lane PASS (28 checks), cluster OPEN (28 checks pass, DRC row)
+     - OPEN (29 checks pass, DRC row)
+   * - Spare cells: lane, top (groups)
+     - none
+     - 742 (53), 378 (27)
+     - 742 (53), 378 (27), 63 of the top's used
+   * - Lane cells routed, routed utilization
+     - 74,951, 54.30%
+     - 75,235, 54.49%
+     - as the base
+   * - Top cells routed
+     - 26,811
+     - 27,274
+     - 27,274, the same cells in the same places
+   * - Cells added, removed, moved, resized by the revision
+     - n/a
+     - n/a
+     - 0, 0, 0, 0 (sign-off ``frozen`` and goals)
+   * - Nets routed again by the revision
+     - n/a
+     - n/a
+     - 141 (sign-off count; the script rewired 123)
+   * - Worst setup at SS: lane, top, flat in OpenSTA (router's timer)
+     - +61.9, +144.3, +61.9 ps (+61.8)
+     - +54.8, +153.6, +54.8 ps (+54.8)
+     - +54.8, +91.5, +54.8 ps (+54.8)
+   * - Worst hold at FF: lane, top, flat in OpenSTA (router's timer)
+     - +7.2, +7.3, +7.2 ps (+7.2)
+     - +6.8, +7.1, +6.8 ps (+5.3)
+     - +6.8, +7.1, +6.8 ps (+5.3)
+   * - Negative arc delays in the flat SDF, func at SS and FF: router's timer, OpenSTA
+     - 100 and 104, none (release 1.0's layout)
+     - none, none
+     - none, none
+   * - Power on the workload at SS, lane and cluster
+     - 54.16 mW, 441.91 mW
+     - 54.02 mW, 441.04 mW
+     - 54.02 mW, 441.04 mW
+   * - Worst drop at 1.25 times the power: lane, top, stacked at a placement
+     - 0.402%, 2.307%, 2.710% (VSS, ``u_lane_4``)
+     - 0.437%, 2.302%, 2.648% (VSS, ``u_lane_4``)
+     - 0.437%, 2.302%, 2.648% (VSS, ``u_lane_4``)
+   * - Cycles per 8x8 candidate (lane), per block (cluster), per 4x4 block (stream)
+     - 256, 218.5, 69.5
+     - 256, 218.5, 69.5
+     - 256, 218.5 (patched bench), 69.5 (base RTL)
+
+Targets at release 1.2
+----------------------
+
+The figures are release 1.2's, from the run of ``SIGNOFF_RECORD=1 make signoff`` at ``35b156b`` (``runs/release_1_2.rst``), unless the row names another run. The lane's are its own run's, and the top's and the flat cluster's are those of the revised top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 30 20
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty
+     - 1.25 ns, setup slack >= 0
+     - lane +54.8 ps, revised top +91.5 ps (lanes by their views; base top +153.6 ps); flat cluster +54.8 ps in OpenSTA and in the router's timer
+     - sign-off slack, both modes; ``make flat-timing-sta``, ``make flat-timing``
+   * - Hold at FF (and SS, TT), 10 ps uncertainty
+     - >= 0
+     - lane +6.8 ps, revised top +7.1 ps; flat cluster +6.8 ps in ``func`` and in ``shift`` in OpenSTA, +5.3 ps in the router's timer
+     - sign-off slack, both modes; ``make flat-timing-sta``, ``make flat-timing``
+   * - Register port 200 MHz asynchronous, scan shift 100 MHz
+     - timed in their modes
+     - all slack items pass in ``func`` and ``shift``
+     - sign-off slack, crossings; ``make flat-timing``
+   * - Throughput, cluster
+     - 224 cycles per block
+     - 218.5
+     - cluster bench, workload run
+   * - Throughput, lane
+     - 256 cycles per candidate
+     - 256
+     - lane bench, workload run
+   * - 4x4 blocks of a 1080p60 stream
+     - 103 cycles per block
+     - 69.5
+     - stream bench (``tests/rdo_cluster_stream_tb.sv``)
+   * - Clock insertion, cluster pin to every flop and macro pin
+     - under 600 ps
+     - 485.4 ps at SS with derates
+     - ``make flat-clock``
+   * - Clock skew, flat with OCV
+     - under 100 ps
+     - 78.5 ps
+     - ``make flat-clock``
+   * - SLVT share
+     - at most 32% of cells
+     - lane 4.6%, top 4.2%
+     - ``scripts/check_slvt.py``
+   * - Lane area, release 1.1
+     - standard cells at synthesis at most 9,910 um2
+     - 9,732.8 um2
+     - floorplan log, ``runs/area_recovery.rst``
+   * - Lane outline and routed utilization
+     - about 1:1.6, 54%; die at most 31,141 um2 (release 1.1's outline)
+     - 139.968 x 222.480 um (1:1.59, 31,140 um2), 54.49% with 91 um2 of spares
+     - ``scripts/check_utilization.py``, sign-off goals
+   * - Cluster outline
+     - die at most 293,157 um2 (release 1.1's outline)
+     - 597.888 x 490.320 um (293,156 um2)
+     - sign-off goals
+   * - Lane signal layers
+     - M1 to M6
+     - no net above M6
+     - sign-off routing
+   * - Top channels
+     - at most 12 um
+     - 9.504 um
+     - ``doc/physical.rst``
+   * - Top layers
+     - signals M1 to M7, M8 and M9 power only
+     - no signal above M7
+     - sign-off routing
+   * - Static IR drop, lane at each of its eight placements
+     - 0.5% per rail at the workload's power, 0.625% at 1.25 times
+     - worst 0.349%, 0.437% at 1.25 times
+     - ``make lane-ir``, ``runs/ir_placements.rst``
+   * - Static IR drop, top
+     - 1.9% per rail at the workload's power, 2.375% at 1.25 times
+     - 1.841% (VSS, over ``u_lane_4``), 2.302% at 1.25 times
+     - sign-off drop, ``runs/ir_placements.rst``
+   * - Static IR drop, stacked at each placement (top at the lane plus the lane's own)
+     - 3% per rail at 1.25 times the power
+     - VSS 2.648% at ``u_lane_4``, VDD 2.393% at ``u_lane_0``
+     - ``make ir-reports``, ``runs/ir_placements.rst``
+   * - Power on the workload, SS
+     - none
+     - cluster 441.0 mW, each lane 54.0 mW
+     - sign-off power
+   * - DRC and LVS
+     - clean
+     - lane clean; top LVS clean, DRC open on M4.W.3 over the lanes' SRAMs (32,624 markers on the base and the revised top). The deck checks a fifth of each die, 65 of the lane's 322 windows and 600 of the top's 3,000. On release 1.0's layout, five draws of the lane covered 60.8% of its die and two draws of the top 32.5%, with no marker outside the stock rules and the SRAM row (``runs/drc_coverage.rst``)
+     - sign-off decks, ``make check-drc-macros``, ``scripts/drc_coverage.py``
+   * - Lane cells
+     - plan 27,000, specification's size 54,000 (x1.5 allowed)
+     - 66,573 at synthesis, buffers and ties aside
+     - sign-off size
+   * - Top cells
+     - plan 12,000, specification's size 24,000 (x1.5 allowed)
+     - 21,788 at synthesis, buffers and ties aside
+     - sign-off size
+   * - Flat cluster size
+     - about 228,000 placed cells and 56 macros
+     - 629,154 placed cells (6,765 of them in spare groups, ties included) and 56 macros
+     - ``scripts/check_slvt.py`` on both levels' routed DEFs
+
+The flat cluster holds about 2.7 times the specification's cell count. Most of a lane is storage: flip-flops with the inverters and hold multiplexers that the library's flops need make up about two thirds of its area (``runs/area_recovery.rst``, Findings). Release 1.1 folded the units whose operators idled, and nothing was cut from the function.
+
 Not run or not checked
 ----------------------
 
