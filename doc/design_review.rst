@@ -226,7 +226,7 @@ The plan was reviewed against the requirements before design work started. A sec
    * - P5
      - high
      - In the first gated build the gates hung beside the leaf buffers, and the SRAM clock pins were reached about 32 ps after the registers' mean. Added to release 1.2's flat skew of 78.5 ps this gives about 94 ps, against the specification's 100 ps.
-     - ``flow/lane/cts_post.tcl`` hangs each gate one level above its nearest leaf buffer.
+     - ``flow/lane/cts_post.tcl`` hangs each gate on the input net of the buffer that drives its nearest leaf buffer, so that the gate stands at that buffer's depth.
      - the lane's clock checks, ``make flat-clock``
      - not yet run
    * - P6

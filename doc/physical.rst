@@ -299,7 +299,7 @@ The lane's SRAMs are clocked every cycle, and the workload enables them rarely: 
 Plan
    Release 1.3's target is at most 396.9 mW for the cluster on the workload at SS, 10% (44.1 mW) below release 1.2. The cluster's sign-off configuration holds it as a goal on ``power_mw``. The measures, by expected saving:
 
-   1. Clock gates on the SRAMs' clock pins (lane, RTL). Acts on the SRAM Liberty energy row. Each of the 11 clock pins gets an integrated clock gate whose enable is that port's own enable, which stays on the SRAM's pin, so every access happens at the same edge as before. With the workload's enable duties the pins would draw 2.77 mW in place of 23.72 mW, so about 20.9 mW a lane and 167 mW for the cluster are expected, all of it in the estimate's rows. The tree builder does not see the gates. The flow hangs each gate's clock input on the register tree one level above its nearest leaf buffer (``flow/lane/cts_post.tcl``), so that the SRAMs keep their place in the tree's balance, and stops if a gate does not trace back to the clock port.
+   1. Clock gates on the SRAMs' clock pins (lane, RTL). Acts on the SRAM Liberty energy row. Each of the 11 clock pins gets an integrated clock gate whose enable is that port's own enable, which stays on the SRAM's pin, so every access happens at the same edge as before. With the workload's enable duties the pins would draw 2.77 mW in place of 23.72 mW, so about 20.9 mW a lane and 167 mW for the cluster are expected, all of it in the estimate's rows. The tree builder does not see the gates. The flow hangs each gate's clock input on the input net of the buffer that drives its nearest leaf buffer (``flow/lane/cts_post.tcl``), so that the SRAMs keep their place in the tree's balance, and stops if a gate does not trace back to the clock port.
    2. Clock gating of the lane's registers with an enable, inferred by synthesis (lane). Acts on the register clock pins and the tree buffers below the new gates. The ungated registers with an enable draw about 6.2 mW a lane at their clock pins (``u_inv`` 2.41, ``u_quant`` about 1.4, ``u_fwd`` 1.33, ``u_ctrl`` 0.59, ``u_secondary`` 0.51 mW); pipeline registers without an enable (2.45 mW) stay. Expected up to 5 mW a lane, 40 mW for the cluster, depending on how often the enables are open.
    3. The same in the top (top). Acts on its 5.18 mW of register clock pins and 2.65 mW of tree; about 3 mW expected.
 

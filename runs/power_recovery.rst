@@ -167,7 +167,7 @@ Tries of measure 1
      - core frozen at release 1.1's 135.648 x 218.160 um (``LANE_CORE_SIZE``); root buffer moved halfway to its load and above any SRAM
      - ``--only ir,slack,clocks,electrical`` passed: setup +43.95 ps, hold +7.0 ps; drop within the lane's share
    * - 3
-     - each gate one level above its nearest leaf buffer, and a check that every gate traces back to the clock port through buffers
+     - each gate on the input net of the buffer that drives its nearest leaf buffer, and a check that every gate traces back to the clock port through buffers
      - the release run below
 
 Measures 2 and 3 (register clock gating in the lane and in the top) act on the logic's own rows. They were not taken in this release, because measure 1 alone meets the target and the release run needs the rest of the session. They stay in the plan.

@@ -15,7 +15,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
         if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
         set net [$iterm getNet]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL"} {
+            error "cts_pre.tcl: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
             error "cts_pre.tcl: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
