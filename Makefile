@@ -372,6 +372,10 @@ DRC_TOP_RUN ?= build/signoff/rdo_cluster
 DRC_MACROS = $(PYTHON) scripts/check_drc_macros.py --rule M4.W.3 --top-def $(DRC_TOP_RUN)/layout/final.def \
 	--lane-def $(LANE_RESULTS)/6_final.def --lef $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 TOP_VIOLATIONS = $(DRC_TOP_RUN)/drc/violations.txt
+.PHONY: prove-macro-gates
+prove-macro-gates:
+	bash tests/formal/prove_macro_gates.sh $(BUILD)/formal
+
 .PHONY: check-drc-macros
 check-drc-macros:
 	$(DRC_MACROS) --violations $(TOP_VIOLATIONS)

@@ -41,6 +41,7 @@ lane_stream() {
     step lane lane_equivalence make equivalence-lane
     step lane lane_slvt python3 scripts/check_slvt.py "${BUILD:-build}/lane/orfs/results/asap7/rdo_lane/base/3_3_place_gp.def"
     step lane reset_rtl bash scripts/reset_xsim.sh
+    step lane macro_gates make prove-macro-gates
     step lane stream_bench env BENCH_JOBS=4 bash tests/run_bench.sh stream
     step lane fold_benches bash tests/unit/run_fold_benches.sh precompute cost
     step lane fold_bench_faults bash -c '! bash tests/unit/run_fold_benches.sh --fault precompute cost'
@@ -60,7 +61,7 @@ cat "$out"/*.verdicts > "$out/verdicts"
 passed=$(grep -c '^PASS' "$out/verdicts")
 failed=$(grep -c '^FAIL' "$out/verdicts")
 grep '^FAIL' "$out/verdicts" | sed 's/^FAIL  /failed: /'
-expected=13
+expected=14
 if [ $((passed + failed)) -ne $expected ]; then
     echo "$((passed + failed)) of $expected steps reported"
     failed=$((failed + expected - passed - failed))
