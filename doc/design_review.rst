@@ -204,25 +204,25 @@ The plan was reviewed against the requirements before design work started. A sec
      - A port enable that misses a cycle. The gate and the SRAM take the same enable, so the access is missed exactly as without the gate and no new failure arises.
      - None needed. An assertion in each wrapper that the SRAM clock rises only with the enable or ``test_enable`` was suggested, and the proof that each gated wrapper equals the ungated one covers the case.
      - ``tests/formal/prove_macro_gates.sh`` (gated wrapper equals ungated)
-     - not yet run
+     - passes: ``make prove-macro-gates`` at ``c01edd0``, every clock pin of the three wrappers proved; each broken gate fails
    * - P2
      - low
      - A read in the cycle after its gate opens. The ICG latches the enable while ``clk`` is low and passes the edge that samples the SRAM's enable in the same cycle, so the read data still comes one cycle after the enable.
      - None needed.
      - ``tests/formal/prove_macro_gates.sh``, lane and cluster bench runs
-     - not yet run
+     - passes: ``make prove-macro-gates`` at ``c01edd0``; the lane's and cluster's benches and gate-level runs pass in release 1.3's run at ``265fd2a``
    * - P3
      - medium
      - Scan shift with the gates closed. No register changes and the chains stay as they are, but with ``scan_en`` at 1 every SRAM is clocked during shift while its enables follow the shifted state, so SRAM contents are not kept through a scan test. The gates' ENA and SE inputs are observed only through the SRAMs, and an ATPG run that does not model the SRAMs counts their cones as untestable. The specification still said that both clocks of a regfile take ``clk``.
      - ``doc/spec.rst`` (Memories, the lane's module table, Scan) and ``doc/integration.rst`` (Scan and test mode) describe the SRAM clock gates and their test enable, and integration notes the effect on ATPG. No ATPG run is part of this project.
      - ``scripts/scan_shift_sim.sh`` (chains unchanged)
-     - not yet run
+     - scan shift passes on both netlists in release 1.3's run at ``265fd2a`` (top: 20 chains, 7,942 shifts, no wrong bit); no ATPG run
    * - P4
      - medium
      - Each reset alone. The rule that every clock gate's enable is ORed with its domain's reset does not hold for the SRAM clock gates, which have no reset term. No function fails, because the SRAMs hold no reset state and a gate passes an edge exactly when the SRAM's own enable acts on it. During reset an SRAM sees the same accesses as without the gate.
      - The rule in ``doc/spec.rst`` (Resets) now covers the register clock gates, and the SRAM clock gates take the SRAM's own enable with no reset term. R12 is reworded the same way.
      - ``tests/formal/prove_macro_gates.sh``
-     - not yet run
+     - passes: ``make prove-macro-gates`` at ``c01edd0`` (``test_enable`` and every enable free)
    * - P5
      - high
      - In the first gated build the gates hung beside the leaf buffers, and the SRAM clock pins were reached about 32 ps after the registers' mean. Added to release 1.2's flat skew of 78.5 ps this gives about 94 ps, against the specification's 100 ps.
@@ -258,7 +258,7 @@ The plan was reviewed against the requirements before design work started. A sec
      - The plan did not name the target, the specification's cluster power of at most 396.9 mW on the workload at SS (10% below release 1.2's 441.04 mW), and measure 2's unit figures add up to 6.24 mW, not 6.4.
      - ``doc/physical.rst`` names the target and the figures, and ``runs/power_recovery.rst`` records the attempts.
      - the cluster's ``power`` check against its goal on ``power_mw``
-     - passes in release 1.3's cluster run at ``265fd2a``: the power check counts each lane at 33.11 mW
+     - passes in release 1.3's cluster run at ``265fd2a``: 273.67 mW against the goal of 396.9 mW
    * - P11
      - low
      - Measure 2 (register clock gating by synthesis) would need the ICG cells taken off the don't-use list, a reset term in each inferred enable, an equivalence check across the gated registers and a tree that balances the new gated branches.
