@@ -372,6 +372,14 @@ DRC_TOP_RUN ?= build/signoff/rdo_cluster
 DRC_MACROS = $(PYTHON) scripts/check_drc_macros.py --rule M4.W.3 --top-def $(DRC_TOP_RUN)/layout/final.def \
 	--lane-def $(LANE_RESULTS)/6_final.def --lef $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 TOP_VIOLATIONS = $(DRC_TOP_RUN)/drc/violations.txt
+.PHONY: sram-clock-slew
+sram-clock-slew:
+	sta -no_init -no_splash -exit scripts/sram_clock_slew.tcl
+	@mkdir -p $(BUILD)/checks
+	@if SRAM_CLOCK_SLEW_FAULT=1 sta -no_init -no_splash -exit scripts/sram_clock_slew.tcl > $(BUILD)/checks/sram_clock_slew_fault.log 2>&1; then \
+		echo "sram_clock_slew.tcl passed an SRAM clock net with 200 fF"; exit 1; \
+	else grep "^FAIL" $(BUILD)/checks/sram_clock_slew_fault.log; echo "sram_clock_slew.tcl failed the loaded SRAM clock net, as it must"; fi
+
 .PHONY: prove-macro-gates
 prove-macro-gates:
 	bash tests/formal/prove_macro_gates.sh $(BUILD)/formal
