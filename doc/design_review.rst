@@ -240,7 +240,7 @@ The plan was reviewed against the requirements before design work started. A sec
      - The SRAM clock pins' slew (62 to 75 ps at SS in the first build) is not among the pins that the sign-off clock slew check reads.
      - The gap is stated. A check of the SRAM clock pins' slew is added, or the item is listed as unchecked.
      - a check of the SRAM clock pins' slew
-     - not yet run
+     - passes: ``make sram-clock-slew`` on release 1.3's lane run at ``265fd2a``, worst 54.7 ps at TT (``u_fwd_tile_1`` ``rclk``); 77.3 ps at SS, where the limit does not apply
    * - P8
      - high
      - With the added cells the lane's core-size rule widened the core to 136.080 um, for a die of 31,236 um2, above the specification's goal of 31,141 um2.
