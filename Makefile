@@ -163,7 +163,7 @@ LANE_CHECK := $(PYTHON) scripts/check_floorplan.py --config flow/lane/config.mk
 check-floorplan-lane: place-lane
 	$(LANE_CHECK) --def $(LANE_PLACED)
 	@mkdir -p $(LANE)/faults
-	@$(LANE_CHECK) --move-macro u_result 10 0 --def $(LANE_PLACED) --out $(LANE)/faults/moved_macro.def
+	@$(LANE_CHECK) --move-macro u_result.u_macro 10 0 --def $(LANE_PLACED) --out $(LANE)/faults/moved_macro.def
 	@if $(LANE_CHECK) --def $(LANE)/faults/moved_macro.def > $(LANE)/faults/moved_macro.log 2>&1; then \
 		echo "check_floorplan.py passed a moved macro"; exit 1; \
 	else grep "^FAIL" $(LANE)/faults/moved_macro.log; echo "check_floorplan.py failed the moved macro, as it must"; fi

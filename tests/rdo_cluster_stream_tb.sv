@@ -25,7 +25,7 @@ module rdo_cluster_stream_tb;
   localparam logic [11:0] ID          = 12'h006;
   localparam logic [11:0] RATE_BASE   = 12'h200;
   localparam logic [11:0] KERNEL_BASE = 12'h400;
-  localparam logic [31:0] ID_VALUE    = 32'h5244_4F01;
+  localparam logic [31:0] ID_VALUE    = 32'h5244_4F02;
 
   // CLOCKS
   real   period_ns = 1.25;
