@@ -228,7 +228,7 @@ The plan was reviewed against the requirements before design work started. A sec
      - In the first gated build the gates hung beside the leaf buffers, and the SRAM clock pins were reached about 32 ps after the registers' mean. Added to release 1.2's flat skew of 78.5 ps this gives about 94 ps, against the specification's 100 ps.
      - ``flow/lane/cts_post.tcl`` hangs each gate on the input net of the buffer that drives its nearest leaf buffer, so that the gate stands at that buffer's depth.
      - the lane's clock checks, ``make flat-clock``
-     - not yet run
+     - passes: ``make flat-clock`` on release 1.3's build at ``265fd2a``, insertion 489.4 ps and skew 74.2 ps (78.5 ps in release 1.2)
    * - P6
      - low
      - The gates' enable timing in the first build reads +361 ps of setup and +75 ps of hold at ENA in the lane. No issue.

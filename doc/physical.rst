@@ -17,7 +17,7 @@ The lane core is sized from the synthesized cell area ``A``:
 
 The factor 1.18 covers scan, repair, hold buffers and the clock tree, 4,448 um2 is the area of the seven macros, and 54% is the utilization that the routed lane must reach. Widths step by 0.432 um (sites of 0.054 um and M5 tracks of 0.048 um) and heights by 2.16 um (rows of 0.27 um and M4 tracks of 0.048 um), each rounded to the nearest step, so that the lane's pins land on the top's tracks wherever the lane is placed. The die adds a margin of 2.16 um on each side.
 
-* ``A`` is 9,732.8 um2 (*run*, the floorplan's ``Lane core`` line), against 11,012.2 um2 in release 1.0. The rule gives (1.18 x 9,732.8 + 4,448) / 0.54 = 29,505 um2, so the width is 135.80 um, rounded to 135.648 um (314 steps), and the height 1.6 x 135.80 = 217.27 um, rounded to 218.160 um (101 steps). Note that the height is taken from the width before rounding. The core is thus 135.648 x 218.160 um (29,593 um2) and the die 139.968 x 222.480 um (1:1.59, 31,140.1 um2), which is the run's outline. Release 1.0's core was 142.128 x 226.800 um and its die 146.448 x 231.120 um (1:1.58).
+* ``A`` is 9,732.8 um2 (release 1.1's run at ``3d4ff43``, the floorplan's ``Lane core`` line), against 11,012.2 um2 in release 1.0. The rule gives (1.18 x 9,732.8 + 4,448) / 0.54 = 29,505 um2, so the width is 135.80 um, rounded to 135.648 um (314 steps), and the height 1.6 x 135.80 = 217.27 um, rounded to 218.160 um (101 steps). Note that the height is taken from the width before rounding. The core is thus 135.648 x 218.160 um (29,593 um2) and the die 139.968 x 222.480 um (1:1.59, 31,140.1 um2), which is the run's outline. Release 1.0's core was 142.128 x 226.800 um and its die 146.448 x 231.120 um (1:1.58). From release 1.3 the core keeps this size (``LANE_CORE_SIZE``): with the SRAM clock gates the cells came to 9,747.0 um2 and the rule gave a width of 136.080 um, which would have broken the die goal (release 1.3's run at ``265fd2a``).
 * The factor was set in the run before release 1.0, in which the cells grew from 11,012 um2 at synthesis to 12,997 um2 by routing. In release 1.1 the routed lane holds 11,622.0 um2 of standard cells (fill, decap and tap cells aside), which is 1.19 times ``A``, so the folded lane grows a little more than the factor allows. It fills 54.30% of its core (``scripts/check_utilization.py`` on the routed DEF), against the 53.8% that the floorplan predicts with 1.18 and the 54.24% of release 1.0. With 1.19 the rule would give a core of 136.512 x 218.160 um, one step of 0.864 um wider.
 * Of the routed lane's 74,951 standard cells, 3,483 (4.6%) are SLVT, against the limit of 32% (``scripts/check_slvt.py``) and 4.0% in release 1.0.
 * The plan's estimate of ``A`` was about 3,900 um2, for a core of about 103 x 165 um, from 27,000 cells (``runs/mac_columns.rst``). The release 1.1 lane comes out at 66,641 standard cells at synthesis. The synthesis log counts 66,648, the seven SRAMs included, and the sign-off size check counts 66,573, buffers and ties aside. Release 1.0 came out at 75,523 and 75,437.
@@ -42,7 +42,7 @@ Macros
      - ``u_result``
      - MY, upright, pins facing east towards the output ports
 
-The places are those of the floorplan log (*run*, ``Lane macro`` lines, in um from the die's lower left corner). The result RAM stands upright because, turned by 90 degrees to face the port edge, its M4 pins had no access for the router. The 205 port registers stand in a band between the south edge and the lowest macro, below y = 10.96 um. The 240 ports are on M5 along the south edge, with ``clk`` at the centre (x = 69.996 um), 110 ports (``job_*`` and ``load_*``) to its west and 129 (``rst_n``, ``rpt_*``, ``fetch_*``, ``out_*``, ``idle`` and ``scan_*``) to its east. Signals route on M2 to M6.
+The places are those of the floorplan log (release 1.3's run at ``265fd2a``, ``Lane macro`` lines, in um from the die's lower left corner). The result RAM stands upright because, turned by 90 degrees to face the port edge, its M4 pins had no access for the router. The 205 port registers stand in a band between the south edge and the lowest macro, below y = 10.96 um. The 240 ports are on M5 along the south edge, with ``clk`` at the centre (x = 69.996 um), 110 ports (``job_*`` and ``load_*``) to its west and 129 (``rst_n``, ``rpt_*``, ``fetch_*``, ``out_*``, ``idle`` and ``scan_*``) to its east. Signals route on M2 to M6.
 
 Cluster floorplan
 -----------------
@@ -58,7 +58,7 @@ Lanes ``u_lane_0`` to ``u_lane_3`` form the upper row, west to east, placed R0. 
 
 where ``W`` and ``H`` are the lane's size, ``w`` the channel, ``e = w/2`` the east and west edge, ``e_y`` the same rounded up to 2.16 um, and ``S`` the spine.
 
-.. list-table:: Placements (*run*)
+.. list-table:: Placements (release 1.3's run at ``265fd2a``)
    :header-rows: 1
 
    * - Lane
@@ -87,7 +87,7 @@ Spine
 
 The spine's height is set by its horizontal wires on M4 and M6, again at 60% of the tracks. Nets that reach lanes of several columns run its whole length. Nets common to the two lanes of one column come from per-column copies of a bus, so the bus is counted once, at its widest column. Half of the nets that reach a single lane are taken to pass the centre. A port band of 2.16 um along each row holds the boundary registers.
 
-.. list-table:: Spine (*run*)
+.. list-table:: Spine (release 1.3's run at ``265fd2a``)
    :header-rows: 1
 
    * - Term
@@ -111,7 +111,7 @@ The narrower die raises the cells' term from the 12.71 um of release 1.0, but ro
 
 The plan's first estimate of about 30 um for the spine holds. With the plan's lane of about 103 x 165 um (*estimate*), the same rules give a die of about 468 x 387 um, above the plan's 448 x 360 um because of the lane's own margins and the half channels at the edges.
 
-Global routing of the placed spine (*run*) used 14.4% of M2, 22.8% of M4 and 20.3% of M6, and ended with one track of overflow on one gcell edge, which had free tracks beside it. Detailed routing ended with no violations. In release 1.0 global routing ended with 8 tracks of overflow on 8 edges.
+Global routing of the placed spine (release 1.3's run at ``265fd2a``) used 12.9% of M2, 21.4% of M4 and 18.9% of M6, and ended with one track of overflow on M6. Detailed routing ended with no violations. In release 1.0 global routing ended with 8 tracks of overflow on 8 edges.
 
 Spine placement
 ~~~~~~~~~~~~~~~
@@ -335,7 +335,7 @@ Grids
 
 The spine's rails reach M7 through via stacks, the M7 straps reach M8, and M8 reaches M9. Over each lane the M8 straps land on the lane's M7 straps. Vias between M6 and M7 use a cut pitch of 0.078 um and vias between M8 and M9 one of 0.114 um, since the default arrays break the rule deck's spacing. Routing blockages on M7 over every lane keep the cluster's own M7 straps, and its signals, off the lanes' supply pins, which the lane's LEF need not block.
 
-Both nets passed the connectivity check of the supply grid at the floorplan and again after detailed placement (*run*).
+Both nets passed the connectivity check of the supply grid at the floorplan and again after detailed placement (release 1.3's run at ``265fd2a``).
 
 Drop budget
 ~~~~~~~~~~~
@@ -355,21 +355,21 @@ Static drop scales with current, so the 3% per rail at 1.25 times the workload's
      - 0.5%
      - 0.625%
 
-The drop is judged by the sign-off command's ``ir`` check at each level: the lane at each of its eight placements, fed at the points below, and the top from the bumps, with each lane's current from its own run. In the run the lane passed at all eight placements, with at most 0.322% on either rail at the workload's power and 0.402% at 1.25 times it (:doc:`integration`, section Drop budget). The top passed with 1.569% on VDD and 1.846% on VSS, 2.307% at 1.25 times the power. The platform gives M8 and M9 no resistance, so the flow's own final report sets them with ``set_layer_rc`` (8.4e-3 and 8.9e-3 from the extraction rules).
+The drop is judged by the sign-off command's ``ir`` check at each level: the lane at each of its eight placements, fed at the points below, and the top from the bumps, with each lane's current from its own run. In release 1.3's run at ``265fd2a`` the lane passed at all eight placements, with at most 0.386% on either rail at the workload's power and 0.483% at 1.25 times it, 0.142 points under its share (:doc:`integration`, section Drop budget). The top passed with 1.130% at the workload's power, 1.413% at 1.25 times it, 0.962 points under its share. Release 1.2's figures were 0.437% and 2.302% at 1.25 times (``runs/release_1_2.rst``). The platform gives M8 and M9 no resistance, so the flow's own final report sets them with ``set_layer_rc`` (8.4e-3 and 8.9e-3 from the extraction rules).
 
 Bumps
 ~~~~~
 
 ``scripts/bump_map.py`` writes the bump map from the die's size. Bumps stand on a 50 um pitch in as many columns and rows as fit with the whole 16 um pad inside the die, centred on it. VDD and VSS alternate in both directions, VDD at the south-west corner. The M9 pairs are placed so that straps stand a quarter and three quarters of the M9 pitch either side of every bump column, which puts three straps of the pad's own net under every pad. Each pad is modelled by three points, 5.3 um apart, along each strap of its own net under it. These points are the ``[power] sources`` of the sign-off configuration. The script fails when a pad covers fewer than two straps of its net.
 
-On the die of 597.888 x 490.320 um this gives 12 columns and 10 rows, 60 bumps of each net, and 540 source points of each net (*run*), against 13 columns, 65 bumps and 585 points on release 1.0's die. With the lanes' current, the first grid (1.6 um straps of M8 and M9 every 10 um) dropped 2.384% against the top's 1.9% (``runs/second_pass.rst``). The present one drops 1.846% on VSS and 1.569% on VDD in the run, against 1.724% and 1.645% on release 1.0's die with its 65 bumps of each net.
+On the die of 597.888 x 490.320 um this gives 12 columns and 10 rows, 60 bumps of each net, and 540 source points of each net (release 1.3's run at ``265fd2a``), against 13 columns, 65 bumps and 585 points on release 1.0's die. With the lanes' current, the first grid (1.6 um straps of M8 and M9 every 10 um) dropped 2.384% against the top's 1.9% (``runs/second_pass.rst``). The present one dropped 1.846% on VSS and 1.569% on VDD in release 1.1's run with the lanes' power of then, and drops 1.130% on VSS and 0.961% on VDD in release 1.3's run at ``265fd2a``, against 1.724% and 1.645% on release 1.0's die with its 65 bumps of each net.
 
 Lane feed points
 ~~~~~~~~~~~~~~~~
 
 ``scripts/lane_feeds.py`` takes the V7 vias where the cluster's M8 straps land on a lane's M7 straps, moves them into the lane's own frame (undoing R0 or MX) and checks each against the lane's M7 pins. These are the feed points of the lane's own drop analysis at that placement. The script also lists the bumps over the lane in the lane's frame, and fails when a lane gets no feed on a net.
 
-Each lane gets 1,100 feeds on each net (*run*, ``signoff/lane_feeds``), against 1,196 in release 1.0. The feed points form two sets, one for each row, because the lower row is placed MX. The bump array lies differently over every column, and its net swaps from one column to the next and between the rows. In the lane's frame the first bump stands at x = 19.192, 19.720, 20.248 and 20.776 um in columns 0 to 3, and y = 8.800 um. It is VSS, VDD, VSS and VDD in the upper row and the opposite in the lower row. Three bump pitches exceed the column pitch by 0.528 um, so the offsets differ far less than release 1.0's (7.152, 1.200, 45.248 and 39.296 um). The lane's drop is still analysed at all eight placements.
+Each lane gets 1,100 feeds on each net (release 1.3's run at ``265fd2a``, ``signoff/lane_feeds``), against 1,196 in release 1.0. The feed points form two sets, one for each row, because the lower row is placed MX. The bump array lies differently over every column, and its net swaps from one column to the next and between the rows. In the lane's frame the first bump stands at x = 19.192, 19.720, 20.248 and 20.776 um in columns 0 to 3, and y = 8.800 um. It is VSS, VDD, VSS and VDD in the upper row and the opposite in the lower row. Three bump pitches exceed the column pitch by 0.528 um, so the offsets differ far less than release 1.0's (7.152, 1.200, 45.248 and 39.296 um). The lane's drop is still analysed at all eight placements.
 
 Spare cells
 -----------
