@@ -425,7 +425,7 @@ Spacing
      - 1.4% of 26,651
      - 46 um2
 
-   The top's share is higher because the reach, not the count, sets its grid. The shares are counted against release 1.1's routed cells, without fill and taps.
+The top's share is higher because the reach, not the count, sets its grid. The shares are counted against release 1.1's routed cells, without fill and taps.
 
 Connections
    Every input of a group hangs on its tie cell's net. Outputs are open. The flop's data input is tied too, and its clock pin is on the ungated core clock ``clk``, which the tree builder then reaches like any other sink, so that a change can use the flop without touching the clock tree. The spares are created after the scan chains are stitched, so no spare flop is on a chain, and the scan checks count only scan flops. A revision that uses a spare flop therefore adds an unscanned register, which its own record must list. The gates and the tie cells are set dont_touch when they are created, so that repair neither sizes nor removes them. The flops get dont_touch in the clock tree hook once the tree stands, because the tree builder stops on a dont_touch sink.
