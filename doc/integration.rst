@@ -120,7 +120,7 @@ The top passes with 0.073 points to spare at 1.25 times the power, against 0.068
 Power
 ~~~~~
 
-On the workload run at SS (0.63 V), the lane's whole sign-off run reads 54.02 mW, against 54.16 mW in release 1.1 and 55.93 mW in release 1.0. The revised top's whole sign-off run reads 441.04 mW, each lane taking the 54.02 mW of its own run, so four clusters draw about 1.76 W on this workload (441.91 mW in release 1.1, 456.17 mW and 1.82 W in release 1.0). The SRAMs' power in these runs is that of the specification's ``macro_mw`` in ``signoff/rdo_lane.limits.toml`` added to their Liberty figures.
+On the workload run at SS (0.63 V), release 1.3's lane reads 33.11 mW in its whole sign-off run, against 54.02 mW in release 1.2, 54.16 mW in release 1.1 and 55.93 mW in release 1.0. The cluster's whole run reads 273.67 mW, each lane taking the 33.11 mW of its own run, so four clusters draw about 1.09 W on this workload (441.04 mW and 1.76 W in release 1.2). The saving comes from the clock gates on the SRAMs' clock pins (``runs/power_recovery.rst``). The SRAMs' power in these runs is that of the specification's ``macro_mw`` in ``signoff/rdo_lane.limits.toml`` added to their Liberty figures, which are typical only, so the SRAMs' Liberty share is an estimate. Release 1.3's figures come from its run at ``265fd2a``.
 
 Clocks
 ------
@@ -147,7 +147,7 @@ The constraints give both clocks 30 ps of setup and 10 ps of hold uncertainty, a
 
 The cluster's tree starts at the ``clk`` pin at the north centre. On the routed cluster it reaches the lanes' clock pins at 189.8 to 194.7 ps and the top's registers at 396.4 to 417.5 ps at SS, against 405.5 ps at the lanes' registers (:doc:`physical`, section Clock, which also gives the figures after the tree). Inside the lane, the mean register arrival is 235.0 ps at SS in the lane's sign-off run, and the registers at its clock port lie within 7.1 ps of their mean arrival at every corner (4.0 ps at SS), against 6.5 ps in release 1.0.
 
-On the routed cluster the latest of its 129,623 clock pins is reached at 467.7 ps at SS with derates, and the skew is 79.3 ps, set by an ``rclk`` pin of ``u_lane_6/u_inv_tile_1`` (``make flat-clock``). Release 1.0 read 490.2 and 81.4 ps on 142,391 pins. The specification caps this insertion at 600 ps (``README.rst``, Targets and results). In the cluster's sign-off run the registers at the top's ``clk`` port lie within 8.6 ps of their mean arrival (11.1 ps in release 1.0).
+On the routed cluster of release 1.3 the latest of its 130,075 clock pins is reached at 489.4 ps at SS with derates, at a register of ``u_lane_7/u_inv``, and the skew is 74.2 ps (``make flat-clock`` on the build of ``265fd2a``). Release 1.2 read 485.4 and 78.5 ps, and release 1.0 490.2 and 81.4 ps on 142,391 pins. The specification caps this insertion at 600 ps (``README.rst``, Targets and results).
 
 The port budgets are counted from the mean clock arrival at the cluster's registers, not from the ``clk`` pin. The chip's registers on the streams must therefore be clocked later than the cluster's ``clk`` pin by about the insertion of the cluster's registers (396.4 to 417.5 ps at SS on the routed cluster) to see the budgets below.
 
@@ -230,7 +230,7 @@ Timing is judged at three corners.
    * - FF (fast)
      - setup and hold in both modes. Hold is tightest here.
 
-The top's layout reads the lane's slow and fast views. Sign-off timed both modes at all three corners. The lane's whole run reads setup +54.8 ps at SS and hold +6.8 ps at FF (+61.9 and +7.2 ps in release 1.1). The revised top's whole run reads setup +91.5 ps at SS and hold +7.1 ps at FF with the lanes by their views, and the base top's +153.6 and +7.1 ps (+144.3 and +7.3 ps in release 1.1). The revised top's worst setup path is the revision's clear, from the register port's address register to the flag. The flat cluster with the revised top reads setup +54.81 ps at SS and hold +6.83 ps at FF in ``func`` in OpenSTA (``make flat-timing-sta``), and +54.75 and +5.34 ps in the router's timer (``make flat-timing``), against +61.86 and +7.23 ps in release 1.1.
+The top's layout reads the lane's slow and fast views. Sign-off timed both modes at all three corners. In release 1.3's run at ``265fd2a`` the lane's whole run reads setup +42.3 ps at SS and hold +6.8 ps at FF (+54.8 and +6.8 ps in release 1.2), and the top's +118.9 and +6.75 ps with the lanes by their views (+91.5 and +7.1 ps for release 1.2's revised top). The flat cluster reads setup +42.28 ps at SS and hold +6.75 ps at FF in ``func`` in OpenSTA (``make flat-timing-sta``), and +41.86 and +6.75 ps in the router's timer (``make flat-timing``), against +54.81 and +6.83 ps, and +54.75 and +5.34 ps, in release 1.2.
 
 The hand-off views are built by ``make views`` under ``build/views/rdo_cluster`` and ``build/views/rdo_lane``. The target passed in the run, as in release 1.0's. The views are, for the cluster and for the lane:
 
