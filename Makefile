@@ -378,11 +378,13 @@ sram-clock-slew:
 	@mkdir -p $(BUILD)/checks
 	@if SRAM_CLOCK_SLEW_FAULT=1 sta -no_init -no_splash -exit scripts/sram_clock_slew.tcl > $(BUILD)/checks/sram_clock_slew_fault.log 2>&1; then \
 		echo "sram_clock_slew.tcl passed an SRAM clock net with 200 fF"; exit 1; \
-	else grep "^FAIL" $(BUILD)/checks/sram_clock_slew_fault.log; echo "sram_clock_slew.tcl failed the loaded SRAM clock net, as it must"; fi
+	elif grep "^FAIL.* over " $(BUILD)/checks/sram_clock_slew_fault.log; then echo "sram_clock_slew.tcl failed the loaded SRAM clock net, as it must"; \
+	else tail -5 $(BUILD)/checks/sram_clock_slew_fault.log; echo "the fault run of sram_clock_slew.tcl failed for another reason"; exit 1; fi
 
 .PHONY: prove-macro-gates
 prove-macro-gates:
 	bash tests/formal/prove_macro_gates.sh $(BUILD)/formal
+	bash tests/formal/prove_macro_equivalence.sh $(BUILD)/formal_equivalence
 
 .PHONY: check-drc-macros
 check-drc-macros:
