@@ -376,10 +376,14 @@ TOP_VIOLATIONS = $(DRC_TOP_RUN)/drc/violations.txt
 sram-clock-slew:
 	sta -no_init -no_splash -exit scripts/sram_clock_slew.tcl
 	@mkdir -p $(BUILD)/checks
-	@if SRAM_CLOCK_SLEW_FAULT=1 sta -no_init -no_splash -exit scripts/sram_clock_slew.tcl > $(BUILD)/checks/sram_clock_slew_fault.log 2>&1; then \
+	@if SRAM_CLOCK_SLEW_FAULT=load sta -no_init -no_splash -exit scripts/sram_clock_slew.tcl > $(BUILD)/checks/sram_clock_slew_load.log 2>&1; then \
 		echo "sram_clock_slew.tcl passed an SRAM clock net with 200 fF"; exit 1; \
-	elif grep "^FAIL.* over " $(BUILD)/checks/sram_clock_slew_fault.log; then echo "sram_clock_slew.tcl failed the loaded SRAM clock net, as it must"; \
-	else tail -5 $(BUILD)/checks/sram_clock_slew_fault.log; echo "the fault run of sram_clock_slew.tcl failed for another reason"; exit 1; fi
+	elif grep "^FAIL.* over " $(BUILD)/checks/sram_clock_slew_load.log; then echo "sram_clock_slew.tcl failed the loaded SRAM clock net, as it must"; \
+	else tail -5 $(BUILD)/checks/sram_clock_slew_load.log; echo "the load fault run of sram_clock_slew.tcl failed for another reason"; exit 1; fi
+	@if SRAM_CLOCK_SLEW_FAULT=parasitics sta -no_init -no_splash -exit scripts/sram_clock_slew.tcl > $(BUILD)/checks/sram_clock_slew_parasitics.log 2>&1; then \
+		echo "sram_clock_slew.tcl passed SRAM clock nets without parasitics"; exit 1; \
+	elif grep "^FAIL.*no parasitics" $(BUILD)/checks/sram_clock_slew_parasitics.log; then echo "sram_clock_slew.tcl failed the nets without parasitics, as it must"; \
+	else tail -5 $(BUILD)/checks/sram_clock_slew_parasitics.log; echo "the parasitics fault run of sram_clock_slew.tcl failed for another reason"; exit 1; fi
 
 .PHONY: prove-macro-gates
 prove-macro-gates:

@@ -61,6 +61,7 @@ top_def=build/top/orfs/results/asap7/rdo_cluster/base/6_final.def
 lane_netlist=build/signoff/rdo_lane/layout/final.v
 top_netlist=build/signoff/rdo_cluster/layout/final.v
 step main drc_macros make check-drc-macros
+step main sram_clock_slew make sram-clock-slew
 step main slvt_lane python3 scripts/check_slvt.py "$lane_def"
 step main slvt_top python3 scripts/check_slvt.py "$top_def"
 step main utilization_lane python3 scripts/check_utilization.py "$lane_def"

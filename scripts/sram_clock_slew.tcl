@@ -32,16 +32,24 @@ foreach lib [concat [dict values $picked] [lmap macro $flat_macros {string cat $
 # DESIGN
 read_verilog $netlist
 link_design rdo_lane
-read_spef $spef
+# SRAM_CLOCK_SLEW_FAULT=parasitics leaves the parasitics out, which the
+# annotation check below must fail.
+set fault [flat_setting SRAM_CLOCK_SLEW_FAULT none]
+if {$fault ni {none load parasitics}} {
+    flat_fail sram_clock_slew "unknown fault '$fault'"
+}
+if {$fault ne "parasitics"} {
+    read_spef $spef
+}
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # FAULT
-# SRAM_CLOCK_SLEW_FAULT=1 loads one SRAM clock net with 200 fF, which must
-# fail the check.
-if {[flat_setting SRAM_CLOCK_SLEW_FAULT 0]} {
+# SRAM_CLOCK_SLEW_FAULT=load loads one SRAM clock net with 200 fF, which
+# must fail the check.
+if {$fault eq "load"} {
     set_load 200 [get_nets -of_objects [get_pins u_result.u_macro/clk]]
 }
 
@@ -59,17 +67,37 @@ foreach macro $flat_macros {
 if {[llength $pins] != 11} {
     flat_fail sram_clock_slew "found [llength $pins] SRAM clock pins, expected 11"
 }
+
+# ANNOTATION
+# Without its wires a clock net's slew reads too small, so each net that
+# drives an SRAM clock pin must have parasitics.
+with_output_to_variable text [list report_parasitic_annotation -report_unannotated]
+if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+    flat_fail sram_clock_slew "the annotation report has no count of unannotated drivers"
+}
+set unannotated [dict create]
+foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name ne "" && ![string match Found* $name]} {
+        dict set unannotated $name 1
+    }
+}
 set worst 0.0
 set over {}
 foreach pin $pins {
     set driver ""
+    set driver_pin ""
     foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
         if {[get_property $other direction] eq "output"} {
             set driver [get_property [get_cells -of_objects $other] ref_name]
+            set driver_pin [get_full_name $other]
         }
     }
     if {![string match ICG* $driver]} {
         flat_fail sram_clock_slew "[get_full_name $pin] is driven by '$driver', not a clock gate"
+    }
+    if {[dict exists $unannotated $driver_pin]} {
+        flat_fail sram_clock_slew "no parasitics on the net of [get_full_name $pin] (driver $driver_pin)"
     }
     set rise [get_property $pin slew_max_rise]
     set fall [get_property $pin slew_max_fall]
