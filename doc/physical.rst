@@ -305,6 +305,8 @@ Plan
 
    Measure 1 alone is expected to take the cluster to about 274 mW. It is taken first and judged on the lane's routed database with the power check on the workload. Measures 2 and 3 act on the logic's own rows; they are taken after measure 1 where time allows, and are not needed for the target if measure 1's saving is measured as expected. The SRAM fixed figures, the workload, its activity, the corner and the power check's settings stay as they are.
 
+   Result (release 1.3's run at ``2cc25f1``, ``runs/power_recovery.rst``): measure 1 took the lane from 54.022 to 33.112 mW and the cluster from 441.04 to 273.67 mW. Of the saving, 167.24 mW lie in the SRAM Liberty energy row, the estimate; the lane's logic and the top's own cells changed by less than 0.1 mW each. Measures 2 and 3 were not taken.
+
 Grids
 ~~~~~
 

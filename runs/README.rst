@@ -389,3 +389,73 @@ Release 1.0 is the build of commit ``db1b12f``, with its records complete at ``a
      - n/a
      - n/a
      - ``release_1_2.rst``
+   * - lane with SRAM clock gates (measure 1), power check alone on the routed lane of the working tree
+     - before ``8dee750``
+     - routed lane; ``power`` check only
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - ``power_recovery.rst`` (lane 32.901 mW against 54.022)
+   * - lane, measure 1 try 1: gates on the input net of the nearest leaf buffer, core from the sizing rule
+     - before ``1eb2427``
+     - whole lane sign-off run: failed the die goal (31,236 um2 against 31,141) and the drop (VSS 0.722% at 1.25 times)
+     - +47.0 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - not read
+     - ``power_recovery.rst``, Tries of measure 1
+   * - lane, measure 1 try 2: core frozen at 135.648 x 218.160 um, root buffer moved
+     - before ``1eb2427``
+     - sign-off ``--only ir,slack,clocks,electrical``: all pass
+     - +43.95 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - not run
+     - not read
+     - ``power_recovery.rst``, Tries of measure 1
+   * - lane and top, first release 1.3 ``SIGNOFF_RECORD=1 make signoff`` from an empty build folder
+     - ``265fd2a``
+     - lane SIGNOFF PASS (28 checks), top SIGNOFF OPEN (28 pass, drc open); all 23 steps ended, 22 pass; the build was lost before its last five steps were recorded
+     - +42.3 / +118.9 (sign-off); flat +42.28 (OpenSTA)
+     - 0
+     - +6.8 / +6.75 (sign-off); flat +6.75 (OpenSTA)
+     - 0
+     - 0 / 33,761 (M4.W.3)
+     - cells 11,631 / 4,393 as placed (sign-off), SRAMs aside; spares 742 / 378
+     - ``release_1_3.rst``
+   * - CI, ``.ci/run`` on a fresh clone
+     - ``dfca088``
+     - 14 of 14 steps pass in 1,552 s (first try at ``b238e0a``: 12 of 14)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_3.rst``
+   * - lane and top, release 1.3 ``SIGNOFF_RECORD=1 make signoff`` from an empty build folder
+     - ``2cc25f1``
+     - lane SIGNOFF PASS (28 checks), top SIGNOFF OPEN (28 pass, drc open); 22 of 23 steps pass (the top's counts as failed on OPEN) in 8,833 s; every figure equal to the run at ``265fd2a``
+     - +42.3 / +118.9 (sign-off); flat +42.28 (OpenSTA), +41.86 (router)
+     - 0
+     - +6.8 / +6.75 (sign-off); flat +6.75 (both timers)
+     - 0
+     - 0 / 33,761 (M4.W.3)
+     - cells 11,631 / 4,393 as placed (sign-off), SRAMs aside; spares 742 / 378; power 33.11 / 273.67 mW
+     - ``release_1_3.rst``
+   * - CI, ``.ci/run`` on a fresh clone
+     - ``2cc25f1``
+     - with the SRAM clock gates' equivalence proof: 14 of 14 steps pass in 909 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_3.rst``

@@ -168,6 +168,57 @@ Tries of measure 1
      - ``--only ir,slack,clocks,electrical`` passed: setup +43.95 ps, hold +7.0 ps; drop within the lane's share
    * - 3
      - each gate on the input net of the buffer that drives its nearest leaf buffer, and a check that every gate traces back to the clock port through buffers
-     - the release run below
+     - release 1.3's run (section Release 1.3 below)
 
 Measures 2 and 3 (register clock gating in the lane and in the top) act on the logic's own rows. They were not taken in this release, because measure 1 alone meets the target and the release run needs the rest of the session. They stay in the plan.
+
+Release 1.3
+-----------
+
+``make power-breakdown`` in release 1.3's run at ``2cc25f1`` (``runs/release_1_3.rst``), against release 1.2's breakdown above. Both come from whole sign-off runs on the same workload, corner and settings.
+
+.. list-table:: By group (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.2 (``35b156b``)
+     - Release 1.3 (``2cc25f1``)
+     - Change
+   * - Lane: SRAM Liberty energy (estimate)
+     - 24.617
+     - 3.712
+     - -20.905
+   * - Lane: SRAM fixed figures
+     - 12.800
+     - 12.800
+     - 0
+   * - Lane: clock network (register clock pins, tree buffers, spare flops, clock gates)
+     - 12.573
+     - 12.664
+     - +0.091
+   * - Lane: register data
+     - 0.973
+     - 0.975
+     - +0.002
+   * - Lane: combinational
+     - 3.054
+     - 2.957
+     - -0.097
+   * - Lane: spare gates and ties
+     - 0.005
+     - 0.005
+     - 0
+   * - Lane, total
+     - 54.022
+     - 33.112
+     - -20.910
+   * - Top's own cells
+     - 8.865
+     - 8.771
+     - -0.094
+   * - Cluster
+     - 441.04
+     - 273.67
+     - -167.37 (-37.9%)
+
+The lane's logic, all but the two SRAM rows, went from 16.605 to 16.600 mW. Its tree buffers grew from 447 to 469 cells and from 3.872 to 3.968 mW, its 19 clock gates (8 before) draw 0.020 mW, and the combinational part fell by 0.097 mW. Of the cluster's saving of 167.37 mW, 167.24 mW (eight times 20.905) lie in the SRAM Liberty energy row, which rests on the SRAMs' typical-only views and is an estimate. Without that row the cluster reads 244.1 mW in release 1.2 and 244.0 mW in release 1.3, so the target is met through the estimate's row alone.
