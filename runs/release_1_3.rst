@@ -3,7 +3,7 @@ Release 1.3: saturation flag in the RTL and gated SRAM clocks
 
 Release 1.3 holds release 1.2's saturation flag in the RTL, the locked testbench and the model, and gates the clock pins of the lane's SRAMs (``runs/power_recovery.rst``). Its figures come from one run of ``SIGNOFF_RECORD=1 make signoff`` from a fresh clone of commit ``2cc25f1`` with an empty build folder and 8 threads, started at 21:15 on 22 December on the machine's clock and ended 8,833 s later. The run wrote ``runs/signoff.csv`` again, and it came out byte for byte as committed.
 
-A first release run, from a fresh clone of ``265fd2a``, ended all 23 steps with the same verdicts, but its build folder was lost before its last five steps (negative arc delays, flat clock, power breakdown, views, drop reports) were recorded. Every figure that both runs report is equal: slack, power, drop, cell counts, utilization, DRC markers, mutant survivors, flat timing and flat clock. The commits between the two change the SRAM clock proof and its equivalence proof, the slew check, CI's entry script, the stream bench's expected ID, a fault run of the floorplan check, a stop of the lane's clock hook on an unconnected SRAM clock pin, which the layout does not meet, and documents. The layout pictures drawn from this run's build equal the committed ones byte for byte.
+A first release run, from a fresh clone of ``265fd2a``, ended all 23 steps with the same verdicts, but its build folder was lost before its last five steps (negative arc delays, flat clock, power breakdown, views, drop reports) were recorded. Every figure that both runs report is equal: slack, power, drop, cell counts, utilization, DRC markers, mutant survivors, flat timing and flat clock. The commits between the two change the SRAM clock proof and its equivalence proof, the slew check, CI's entry script, the stream bench's expected ID, a fault run of the floorplan check, a stop of the lane's clock hook on an unconnected SRAM clock pin, which this layout never reaches, and documents. The layout pictures drawn from this run's build equal the committed ones byte for byte.
 
 Verdicts
 --------
@@ -35,7 +35,7 @@ Verdicts
 
 The lane is signed off. The cluster ends SIGNOFF OPEN on its DRC row alone, the ``tool:`` row of ``signoff/pending``, which was tried again in this run with the same cause. ``make check-drc-macros`` stands in and passes (all 33,761 markers lie over the 56 SRAMs inside the lanes), and fails its fault run with a marker in the spine. The script counts only SIGNOFF PASS, so the cluster's step is reported as failed. Every other step passed.
 
-The first run at ``265fd2a`` took longer (its lane sign-off 2,098 s, the top's 7,468 s, the flat timing in OpenSTA 5,080 s), since it shared the machine with CI and with other runs of the project's checks.
+The first run at ``265fd2a`` took longer (its lane sign-off 2,098 s, the top's 7,468 s, the flat timing in OpenSTA 5,080 s), while it shared the machine with CI and with other runs of the project's checks.
 
 ``make sram-clock-slew``, a step of ``make signoff`` from ``6388aff`` on, is not among this run's 23 steps. It was run on this run's build with the script of ``6388aff`` and passed, with both fault runs failing as they must (section The SRAM clock gates).
 
