@@ -13,6 +13,10 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"
+# The peak workload is the sustained part of the workload run, between
+# the bench's own figures, so the table load and the drain are left out.
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 
 # CORE CLOCK
 [[timing.clock]]

@@ -12,6 +12,10 @@ top_layer = "M6"
 
 [power]
 corner = "SS"
+# The peak workload is the sustained part of the workload run, between
+# the bench's own figures, so the table load and the drain are left out.
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 macro_mw.fakeregfile_64x64 = 1.2
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram_256x128 = 3.0

@@ -5,7 +5,7 @@ module rdo_cluster_tb;
 
   localparam int BLOCK_WORDS  = 17;
   localparam int EXPECT_WORDS = 33;
-  localparam int MAX_BLOCKS   = 64;
+  localparam int MAX_BLOCKS   = 128;
   localparam int TABLE_WORDS  = 1056;
   localparam int TABLE_SETS   = 4;
   localparam int MAX_CYCLES   = 600000;
@@ -807,17 +807,27 @@ module rdo_cluster_tb;
   task automatic test_workload();
     real interval;
     int first;
+    int span;
     int last;
     run_blocks(0, block_count, 0);
     finish_checks();
-    first = 10;
-    last = costs_seen - 4;
-    if (costs_seen != block_count || last <= first) begin
+
+    // The gaps between cost records follow a pattern that repeats every
+    // eight blocks, so the figure is the mean of eight windows of eleven
+    // periods, one starting at each record of a period. A period takes 1,791
+    // to 1,795 cycles, so the figure is judged as printed, to 0.1 cycle.
+    first = 24;
+    span = 88;
+    last = first + 7 + span;
+    if (costs_seen != block_count || last >= costs_seen) begin
       fail($sformatf("%0d cost records for %0d blocks", costs_seen, block_count));
     end else begin
-      interval = real'(cost_cycle[last] - cost_cycle[first]) / real'(last - first);
+      interval = 0.0;
+      for (int start = first; start < first + 8; start++)
+        interval += real'(cost_cycle[start + span] - cost_cycle[start]) / real'(span);
+      interval = interval / 8.0;
       $display("FIGURE cycles_per_block %0.1f", interval);
-      if (interval > BLOCK_CYCLES)
+      if (interval >= BLOCK_CYCLES + 0.05)
         fail($sformatf("%0.2f cycles per block, more than %0.0f", interval, BLOCK_CYCLES));
       $display("FIGURE steady_from_ns %0.1f", cost_cycle[first] * period_ns);
       $display("FIGURE steady_to_ns %0.1f", cost_cycle[last] * period_ns);

@@ -494,7 +494,8 @@ module rdo_lane_tb;
       interval = real'(report_cycle[job_count - 1] - report_cycle[8]) / real'(job_count - 9);
       $display("FIGURE cycles_per_candidate %0.1f", interval);
       $display("FIGURE steady_from_ns %0.1f", report_cycle[8] * period_ns);
-      $display("FIGURE steady_to_ns %0.1f", report_cycle[job_count - 1] * period_ns);
+      // The forward units are idle before the last four reports.
+      $display("FIGURE steady_to_ns %0.1f", report_cycle[job_count - 5] * period_ns);
       if (interval > CANDIDATE_CYCLES)
         fail($sformatf("%0.2f cycles per candidate, more than %0.0f", interval, CANDIDATE_CYCLES));
     end

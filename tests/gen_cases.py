@@ -465,7 +465,7 @@ def top_cases(seed):
     # workload: all candidates, full-range 8x8 residual, QP 0
     rng = random.Random(seed + 11)
     case = TopCase('workload', tables)
-    for _ in range(30):
+    for _ in range(128):
         case.add(rng, full_range(rng, 8), 8, 1, rng.randint(0, 1), 0, typical_lambda(0), 0x7F, 0)
     summary['workload'] = (case.write(), case.winners)
 
