@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 set -u
+self=$(realpath "$0")
 cd "$(dirname "$0")/.."
 logs=build/signoff_logs
 rm -rf "$logs"
@@ -90,10 +91,14 @@ cat "$logs"/*.verdicts > "$logs/verdicts"
 passed=$(grep -c '^PASS' "$logs/verdicts")
 failed=$(grep -c '^FAIL' "$logs/verdicts")
 grep '^FAIL' "$logs/verdicts" | sed 's/^FAIL  /failed: /'
-expected=23
-if [ $((passed + failed)) -ne $expected ]; then
-    echo "$((passed + failed)) of $expected steps reported"
-    failed=$((failed + expected - passed - failed))
+# Every step line of this script reports once; a step that reported
+# nothing, or a count that differs either way, counts as failed.
+expected=$(grep -c '^step ' "$self")
+reported=$((passed + failed))
+if [ "$reported" -ne "$expected" ]; then
+    echo "$reported of $expected steps reported"
+    missing=$((expected - reported))
+    failed=$((failed + ${missing#-}))
 fi
 echo "$passed passed, $failed failed in $((SECONDS - start)) s"
 [ "$failed" -eq 0 ]
