@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before design work started. A sec
    * - R6
      - high
      - With the job bus's common clock point at the spine centre, 5% derate on the two branches adds 43 ps, so flat skew reaches 108 ps and the latest register 593 ps of insertion.
-     - The skew budget carries OCV (40 ps in a lane, 10 ps between lane pins, 15 ps for top registers, 45 ps of derate). Boundary registers have their own copy per column, clocked from that column's tap.
+     - The skew budget carries OCV (40 ps in a lane, 10 ps between lane pins, 15 ps for top registers, 45 ps of derate). These add to 110 ps, above the 100 ps cap, so the flat clock check holds the cap. Boundary registers have their own copy per column, clocked from that column's tap.
      - the flat clock insertion and skew script, at SS with derates
      - passes: 81.4 ps of skew and 490.2 ps of insertion over 142,391 clock pins (``runs/third_pass.rst``)
    * - R7

@@ -20,6 +20,8 @@ Clocks and resets
    * - ``cfg_rst_n``
      - reset of the ``cfg_clk`` domain, active low. It may fall at any time.
 
+``clk`` may run at 50 to 800 MHz and ``cfg_clk`` at 50 to 200 MHz, at any ratio and phase.
+
 Each reset pin passes through a two-stage synchronizer of its own clock, so the logic enters and leaves reset at a clock edge. A reset must be held low for at least 16 cycles of its clock. The ports are gated by the same synchronized reset as the logic behind them (see `Resets`_).
 
 Ports
@@ -99,7 +101,7 @@ A block is 4 beats (4x4) or 16 beats (8x8). Each beat carries four samples in ra
    * - ``[63:48]``
      - reserved, ignored
 
-Bits ``[63:44]`` are the block's tag. They are read only on the block's first beat and ignored on the others. The first beat after reset is a block's first beat, and each block's length follows from its size bit, so blocks must be sent whole and back to back in the order of their beats.
+Bits ``[63:44]`` are the block's tag. They are read only on the block's first beat and ignored on the others. The first beat after reset is a block's first beat, and each block's length follows from its size bit, so blocks must be sent whole and back to back in the order of their beats. ``res_valid`` may be low between the beats of a block.
 
 QP, lambda and the candidate mask are sampled when a block's first beat transfers. A register write applies to the block if the ``clk`` side performs it at or before the edge at which that beat transfers.
 
@@ -178,7 +180,7 @@ Register port
 
 An access is a four-phase handshake on ``cfg_clk``. The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds them stable. The cluster raises ``cfg_ack`` once the access is done, with ``cfg_rdata`` valid for a read while ``cfg_ack`` is high. The master then lowers ``cfg_req`` and the cluster lowers ``cfg_ack``. A new request may be raised only after ``cfg_ack`` has fallen. Only one access is outstanding at a time, so accesses are performed in the order issued. A write takes effect on the ``clk`` side before it is acknowledged.
 
-All configuration state is held in the ``clk`` domain. A simple access takes a few ``clk`` cycles on that side. Two kinds of write wait there until the cluster is drained (see `Table load window`_). These are a write to CTRL with TABLE_LOAD = 1, even when TABLE_LOAD is already set, and a table write made while TABLE_LOAD is set. Reads do not wait.
+All configuration state is held in the ``clk`` domain. The ``clk`` side performs an access, and sets TABLE_LOAD for a write that then waits for the drain, within one ``cfg_clk`` and five ``clk`` cycles after ``cfg_req`` rises. ``cfg_ack`` of a simple access rises within four ``cfg_clk`` cycles after that. Two kinds of write wait there until the cluster is drained (see `Table load window`_). These are a write to CTRL with TABLE_LOAD = 1, even when TABLE_LOAD is already set, and a table write made while TABLE_LOAD is set. Reads do not wait.
 
 .. list-table:: Registers (word addresses)
    :header-rows: 1
@@ -212,7 +214,7 @@ All configuration state is held in the ``clk`` domain. A simple access takes a f
      - STATUS
      - RO, write clears ``[2]``
      - 0x3
-     - ``[0]`` DRAINED: no block is staged or in a lane, and every accepted block has been scored. ``[1]`` EMPTY: no block is anywhere in the cluster, output buffers included. ``[2]`` SATURATED (see `Saturation flag`_): a cost record with a saturated cost has transferred since the bit was last cleared.
+     - ``[0]`` DRAINED: no block is being received, staged or evaluated in a lane, and every accepted block has been scored. A block counts from the transfer of its first beat, and scored blocks that wait for their outputs may remain. ``[1]`` EMPTY: no block is anywhere in the cluster, output buffers included. ``[2]`` SATURATED (see `Saturation flag`_): a cost record with a saturated cost has transferred since the bit was last cleared.
    * - 0x005
      - DROPPED
      - RO, write clears
@@ -262,7 +264,7 @@ Table load window
 The rate table and the kernels change only inside the load window, so that every block is scored with one complete set of tables.
 
 1. Software writes CTRL with TABLE_LOAD = 1. From the next block boundary on, ``res_ready`` stays low. A block whose first beat has transferred by the edge at which the write is performed is received in full and processed with the old tables.
-2. The write is acknowledged once the cluster is drained: intake is closed at a block boundary, the staging buffer and the job bus are empty, every lane is idle, and every block accepted before the write has been reported by all its lanes. Blocks that are scored and wait for their outputs may remain.
+2. The write is acknowledged once the cluster is drained: intake is closed at a block boundary, the staging buffer and the job bus are empty, every lane is idle, and every block accepted before the write has been reported by all its lanes. Blocks that are scored and wait for their outputs may remain. Staged blocks are dispatched only as the scoreboard frees entries, so while eight blocks wait for stalled outputs the acknowledge also waits for the outputs.
 3. Table writes are then performed. A table write made while TABLE_LOAD is set also waits until the cluster is drained, so it cannot meet a block in a lane, even after a ``cfg_rst_n`` that cut short the acknowledge of step 2.
 4. Software writes CTRL with TABLE_LOAD = 0. The write is acknowledged at once and intake reopens.
 
@@ -355,7 +357,7 @@ Two requests can meet on one register, buffer or lane, and a request can meet a 
 Lane ports
 ----------
 
-The lane ``rdo_lane`` is a hardened partition. Every lane port is registered inside the lane near its pin, and the top drives and captures each one from a register. The lane's reset ``rst_n`` is synchronous and comes from a register at the top.
+The lane ``rdo_lane`` is a hardened partition. Every lane port is registered inside the lane near its pin, and the top drives and captures each one from a register. The lane's reset ``rst_n`` is synchronous and comes from a register at the top. Inside the lane it passes three registers, so the lane's outputs take their reset values from the fourth cycle after ``rst_n`` is low at the pin, and a report or result word can still leave before that.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +389,7 @@ The lane ``rdo_lane`` is a hardened partition. Every lane port is registered ins
    * - ``idle``
      - out
      - 1
-     - no job in the lane's pipeline and no report waiting
+     - no job in the lane's pipeline and no report waiting. Falls in the second cycle after a header at the pins, and rises in the cycle after the ``rpt_valid`` of the last report.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
@@ -437,7 +439,7 @@ The job port works on whole jobs. ``job_ready`` is high while the lane has a fre
    * - ``[42:10]``
      - cost, saturated at 2^33 - 1
 
-Each fetch beat is one command. A fetch with ``fetch_keep`` = 1 streams the slot on ``out_*`` and then frees it: for an 8x8 job the 16 level words followed by the 16 reconstruction words, for a 4x4 job 4 and 4, in the formats of ``lvl_data`` and ``rec_data``. ``out_last`` marks the final word. A fetch with ``fetch_keep`` = 0 frees the slot with no output. The top fetches only slots that have been reported and not yet freed, and at most one fetch is in progress in a lane.
+Each fetch beat is one command. A fetch with ``fetch_keep`` = 1 streams the slot on ``out_*`` and then frees it: for an 8x8 job the 16 level words followed by the 16 reconstruction words, for a 4x4 job 4 and 4, in the formats of ``lvl_data`` and ``rec_data``. ``out_last`` marks the final word. It frees the slot at the latest in the cycle in which ``out_last`` is at the pins. A fetch with ``fetch_keep`` = 0 frees the slot with no output. The top fetches only slots that have been reported and not yet freed, and at most one fetch is in progress in a lane. A fetch with ``fetch_keep`` = 1 is in progress until its ``out_last``.
 
 Table writes reach the lanes on ``load_*`` only inside the load window, while every lane is idle, and at most once every four cycles. ``load_addr[10]`` selects the kernel memory (1) or the rate table (0). For the kernel memory ``load_addr[9:0]`` is ``cfg_addr[9:0]``, and for the rate table ``load_addr[4:0]`` is the word number.
 
@@ -452,7 +454,7 @@ Requests meet inside a lane in the cases below. The result memory has one port, 
    * - A result write and a readout read in the same cycle
      - The write takes the port, and the read follows in the next cycle without a write. ``out_valid`` can therefore drop between the words of a slot.
    * - A job header and a fetch that frees a slot in the same cycle
-     - The header takes the lowest slot that was free before that cycle. The freed slot can be taken from the next cycle on.
+     - The header takes the lowest slot that was free before that cycle. A slot freed by a fetch with ``fetch_keep`` = 0 in cycle ``f`` can be taken by a header from cycle ``f + 2`` on.
    * - A table write in the first cycles after the lane's ``rst_n`` rises
      - Taken. Its valid is cleared only while the pin is low, and the load path behind it has no reset.
    * - A table write while the lane is not idle

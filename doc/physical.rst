@@ -250,7 +250,7 @@ The figures after the tree come from ``cts_post.tcl``, and the routed ones from 
    * - top registers
      - within 15 ps of the lanes' mean arrival
    * - skew
-     - 40 ps in the lane + 10 ps between lane pins + 15 ps for top registers + 45 ps of derate = 90 ps, against 100 ps
+     - 40 ps in the lane + 10 ps between lane pins + 15 ps for top registers + 45 ps of derate = 110 ps, above the cap of 100 ps, which the flat clock check holds instead (74.2 ps in release 1.3's run at ``2cc25f1``)
 
 Power
 -----
