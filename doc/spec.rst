@@ -12,9 +12,9 @@ Throughput
 
 A 1-D pass over an 8x8 block is 64 outputs of 8 products, 512 multiply-accumulates. A 1-D engine with ``MAC_COLUMNS`` columns does ``MAC_COLUMNS`` of them a cycle, so at the planned ``MAC_COLUMNS = 2`` each engine needs 256 cycles per 8x8 candidate and must run candidates back to back with no idle cycle. The trellis takes 2 cycles per coefficient (128 for 8x8), and its traceback takes 64 more, so the quantizer fits in the same 256 cycles.
 
-Eight lanes finishing one candidate each per 256 cycles give seven candidates, one block, every 224 cycles. A 1080p60 stream needs 1.94 M 8x8 blocks a second and the cluster gives 800 MHz / 224 = 3.57 M. A 4x4 candidate takes 32 cycles in each engine and 32 in the trellis. Dispatch alone would allow a 4x4 block every 35 cycles (5 job beats per candidate), but a stream of 4x4 blocks runs at 69.5 cycles a block (61.4 in release 1.0), against 103 for a 1080p60 stream of 4x4 blocks (7.78 M blocks a second). Section Folded units gives the cause.
+Eight lanes finishing one candidate each per 256 cycles give seven candidates, one block, every 224 cycles. That is also the floor at ``MAC_COLUMNS = 2``: the cluster's sustained rate is 224.0 cycles a block, with every lane busy in every cycle and no margin. A 1080p60 stream needs 1.94 M 8x8 blocks a second and the cluster gives 800 MHz / 224 = 3.57 M. A 4x4 candidate takes 32 cycles in each engine and 32 in the trellis. Dispatch alone would allow a 4x4 block every 35 cycles (5 job beats per candidate), but a stream of 4x4 blocks runs at 69.5 cycles a block (61.4 in release 1.0), against 103 for a 1080p60 stream of 4x4 blocks (7.78 M blocks a second). Section Folded units gives the cause.
 
-The top's testbench prints ``FIGURE cycles_per_block N`` in its workload run, and the stream bench ``tests/rdo_cluster_stream_tb.sv`` prints ``FIGURE cycles_per_block_4x4 N`` for a stream of 4x4 blocks. The figure is the mean interval between cost records over the steady part of the run, with all seven candidates enabled and every output ready. The lane's testbench prints ``FIGURE cycles_per_candidate N`` in the same way. The specification's limits are 224 and 256.
+The top's testbench prints ``FIGURE cycles_per_block N`` in its workload run, and the stream bench ``tests/rdo_cluster_stream_tb.sv`` prints ``FIGURE cycles_per_block_4x4 N`` for a stream of 4x4 blocks. The figure is the mean interval between cost records over the steady part of the run, with all seven candidates enabled and every output ready. In the workload run the gaps repeat every eight blocks, so the figure is the mean of eight windows of eleven such periods (``tests/README.rst``). The lane's testbench prints ``FIGURE cycles_per_candidate N`` in the same way. The specification's limits are 224 and 256.
 
 Lane
 ----
