@@ -114,7 +114,7 @@ The plan was reviewed against the requirements before design work started. A sec
      - Folding the forward LFNST to two products a cycle was planned with ``FINAL_DELAY`` 96 cycles longer. The column engine's output queue covers only about 18 more cycles, so the engine would lose about 78 issue cycles a candidate (about 334 cycles a candidate and 292 a block).
      - ``FINAL_DELAY`` stays at 28. Two products a task finish column 7 no later than in release 1.0, so the 8x8 latency does not change.
      - lane bench ``+test=workload`` (256.0 cycles a candidate), cluster bench ``+test=workload``, ``tests/unit/rdo_fwd_secondary_fold_tb.sv``
-     - passes at ``3d4ff43`` (256.0 and 218.5 cycles); the fold bench matches every value and fails only its 4x4 rate check, a listed miss
+     - passes at ``3d4ff43`` (256.0 cycles, and 224.0 a block on the locked 128-block workload); the fold bench matches every value and fails only its 4x4 rate check, a listed miss
    * - F2
      - medium
      - Dispatch gives a 4x4 block entering an empty cluster whole to lane 0, so its two LFNST candidates reach one lane five cycles apart, and the inverse fill stage already takes 42 cycles for an LFNST 4x4 candidate in release 1.0. The plan's 4x4 rate, derived from dispatch alone (35 cycles a block), was never measured, and folding the forward LFNST lowers it further.

@@ -459,3 +459,23 @@ Release 1.0 is the build of commit ``db1b12f``, with its records complete at ``a
      - n/a
      - n/a
      - ``release_1_3.rst``
+   * - cluster bench on the 128-block workload, on the RTL of releases 1.0 to 1.3
+     - ``9ed57e7``, ``3d4ff43``, ``35b156b``, ``2cc25f1``
+     - 224.0 cycles per block on each (expected ID set to each release's; the older RTLs fail ``directed``, which checks the saturation flag)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``steady_window.rst``
+   * - lane and top, ``SIGNOFF_RECORD=1 make signoff`` from an empty build folder, with the 128-block workload and the power window
+     - ``d637b6a``
+     - lane SIGNOFF PASS (28 checks), top SIGNOFF OPEN (28 pass, drc open on rule M4.W.3 alone); 23 of 24 steps pass (the top's counts as failed on OPEN) in 7,975 s; 224.0 cycles per block
+     - +42.3 / +118.9 (sign-off); flat +42.28 (OpenSTA), +41.86 (router)
+     - 0
+     - +6.8 / +6.75 (sign-off); flat +6.75 (both timers)
+     - 0
+     - 0 / 33,761 (M4.W.3)
+     - power 35.81 / 295.52 mW over the steady windows; drop at 1.25x lane 0.484%, top 1.528%, stacked 1.996%
+     - ``steady_window.rst``

@@ -566,6 +566,6 @@ The units' own figures come from syntheses that kept the folded unit apart, each
      -
      - 11,012.2 / 9,732.8 (11.6% less)
 
-Throughput is unchanged for 8x8 candidates: the lane's ``workload`` run gives 256.0 cycles a candidate and the cluster's 218.5 cycles a block (220.6 in release 1.0). A stream of 4x4 blocks runs at 69.5 cycles a block, against 61.4 in release 1.0 and the limit of 103 (``tests/rdo_cluster_stream_tb.sv``).
+Throughput is unchanged for 8x8 candidates: the lane's ``workload`` run gives 256.0 cycles a candidate and the cluster's 218.5 cycles a block (220.6 in release 1.0), each a single window of the 30-block workload of the time; the locked 128-block workload gives 224.0 on both RTLs. A stream of 4x4 blocks runs at 69.5 cycles a block, against 61.4 in release 1.0 and the limit of 103 (``tests/rdo_cluster_stream_tb.sv``).
 
 Not run at this step: timing after routing and sign-off of the folded lane, which follow in the layout of release 1.1.

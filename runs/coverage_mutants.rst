@@ -87,7 +87,7 @@ Survivors of the first run, and what answered them:
 * 108, ``!rec_valid_q`` stuck at 0 in ``rdo_collect``, which makes ``rec_valid`` wait for ``rec_ready``. At the end of each long stall the stall runs now check that the stalled stream offers its next beat. Caught by ``stall_rec``.
 * 12, position 0 taken as "beyond DC" in one option of the trellis in lane 0. A path is in state 2 or 3 at position 0 only after an odd level at a later scan position, which has already set the flag. The mutant is equivalent.
 * 14, the result memory enable of lane 2 stuck high. That adds reads whose data no register takes, since the readout captures the memory output only in the cycle after its own read. Sign-off's analysis of such reads did not run, because the design is too large.
-* 24, ``hold_final`` never set in lane 3. This changes timing only. With it in one lane the workload still gives 220.6 cycles per block, within the limit of 224, and the lane's workload catches the same fault.
+* 24, ``hold_final`` never set in lane 3. This changes timing only. With it in one lane the workload still gave 220.6 cycles per block, within the limit of 224 (224.0 on the 128-block workload at ``d637b6a``), and the lane's workload catches the same fault.
 * 90 (lane 5, the cost unit reloading its fields while busy), 99 and 109 (lanes 1 and 5, an inverse engine starting on the other engine's tile parity), 103 (lane 7, the size of a freed ring entry) and 107 (lane 1, the transpose half-full flag). Not answered. Each needs a particular overlap inside one lane, such as a report held back while the next candidate reaches the cost unit, or the two inverse engines on different tiles. The report arbiter and the dispatch order decide these, and the bench cannot steer them from the pins.
 
 Run time

@@ -3,6 +3,8 @@ Release 1.1: folded lane, new outlines and sign-off
 
 Release 1.1 is the lane of release 1.0 with four units folded (``doc/spec.rst``, section Folded units, and ``runs/area_recovery.rst``). The RTL was frozen for the derivative at commit ``0fe8d4e``. The floorplan scripts sized the new outlines from the lane's synthesized area of 9,732.8 um2: the lane is 139.968 x 222.480 um (31,140.1 um2, against 33,847.1 um2) and the cluster 597.888 x 490.320 um (293,156.5 um2, against 316,645.1 um2). The bump map and the lane feeds were generated again for them (``fc2cd22``), and the sign-off configurations give the new areas as goals.
 
+Measured later: the cluster's 220.6 and 218.5 cycles per block in this record are single windows of the 30-block workload of the time, and its workload power averages whole runs, table loads included. The locked 128-block workload gives 224.0 cycles per block on the RTL of every release from 1.0 to 1.3 (cluster bench, its expected ID set to each release's), and the power over the runs' steady windows is in ``runs/steady_window.rst``.
+
 First clean run
 ---------------
 

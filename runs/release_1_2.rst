@@ -3,6 +3,8 @@ Release 1.2: spare cells and a metal-only revision of the top
 
 Release 1.2 adds spare cells to both levels of release 1.1 and then changes the top by metal only: ID reads 0x5244_4F02 and STATUS bit 2 flags a saturated cost record (``doc/spec.rst``, section Metal revision, ``doc/interface.rst``, section Saturation flag). The base is release 1.1's RTL and layout scripts with the spare stage added (``doc/physical.rst``, section Spare cells). The revision is ``eco/``: three patches that ``make eco-src`` applies to a copy of the RTL, the testbench and the reference model, and ``eco/revision.tcl``, which rewires spares of the base's routed top.
 
+Measured later: the cluster's 218.5 cycles per block in this record is a single window of the 30-block workload of the time, and its workload power averages whole runs, table loads included. The locked 128-block workload gives 224.0 cycles per block on the RTL of every release from 1.0 to 1.3 (cluster bench, its expected ID set to each release's), and the power over the runs' steady windows is in ``runs/steady_window.rst``.
+
 Base before the freeze
 ----------------------
 

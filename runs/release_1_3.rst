@@ -3,6 +3,8 @@ Release 1.3: saturation flag in the RTL and gated SRAM clocks
 
 Release 1.3 holds release 1.2's saturation flag in the RTL, the locked testbench and the model, and gates the clock pins of the lane's SRAMs (``runs/power_recovery.rst``). Its figures come from one run of ``SIGNOFF_RECORD=1 make signoff`` from a fresh clone of commit ``2cc25f1`` with an empty build folder and 8 threads, started at 21:15 on 22 December on the machine's clock and ended 8,833 s later. The run wrote ``runs/signoff.csv`` again, and it came out byte for byte as committed.
 
+Measured later: the cluster's 218.5 cycles per block in this record is a single window of the 30-block workload of the time, and its workload power averages whole runs, table loads included. The locked 128-block workload gives 224.0 cycles per block on the RTL of every release from 1.0 to 1.3 (cluster bench, its expected ID set to each release's), and the power over the runs' steady windows is in ``runs/steady_window.rst``.
+
 A first release run, from a fresh clone of ``265fd2a``, ended all 23 steps with the same verdicts, but its build folder was lost before its last five steps (negative arc delays, flat clock, power breakdown, views, drop reports) were recorded. Every figure that both runs report is equal: slack, power, drop, cell counts, utilization, DRC markers, mutant survivors, flat timing and flat clock. The commits between the two change the SRAM clock proof and its equivalence proof, the slew check, CI's entry script, the stream bench's expected ID, a fault run of the floorplan check, a stop of the lane's clock hook on an unconnected SRAM clock pin, which this layout never reaches, and documents. The layout pictures drawn from this run's build equal the committed ones byte for byte.
 
 Verdicts

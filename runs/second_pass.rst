@@ -3,6 +3,8 @@ Second pass: last RTL changes, lane outline and both levels again
 
 The first whole runs left four causes open at the lane and the top. This pass removed them, rebuilt both levels from synthesis and ran the sign-off command on each again. Every figure below comes from the build of commit ``5008684`` (``9a507b3`` for the rebuild with the new stamps, which gave the same routed lane). The sign-off command was version 1.6d.
 
+Measured later: the cluster's 220.6 cycles per block in this record is a single window of the 30-block workload of the time, and its workload power averages whole runs, table loads included. The locked 128-block workload gives 224.0 cycles per block on the RTL of every release from 1.0 to 1.3, this pass's RTL being release 1.0's (cluster bench, its expected ID set to each release's), and the power over the runs' steady windows is in ``runs/steady_window.rst``.
+
 Changes
 -------
 
