@@ -42,13 +42,13 @@ The plan was reviewed against the requirements before design work started. A sec
      - The top's mesh, with each rail's bumps about 70 um apart on a thin M9, needs 1.1 to 3.4% at 1.25 times the peak power, against the 1.25% first given to the top.
      - The 3% at 1.25x is shared as 2.375% for the top and 0.625% for the lane (1.9% and 0.5% at the workload's power). Bumps are modelled by their pad footprint on M9.
      - top IR run, and a lane IR run at each of the eight placements
-     - passes: the lane at all eight placements, 0.298% on the worst rail and 0.373% at 1.25 times the power (``runs/ir_placements.rst``), and the top's whole run with the lanes' current at 1.645% (VDD) and 1.724% (VSS), 2.156% at 1.25 times the power (``runs/third_pass.rst``)
+     - passes on the workload's steady window (sign-off run at ``d637b6a``, ``runs/steady_window.rst``): the lane at all eight placements, 0.387% on the worst rail and 0.484% at 1.25 times the power, the top 1.528% and the stacked sum 1.996% at 1.25 times the power
    * - R6
      - high
      - With the job bus's common clock point at the spine centre, 5% derate on the two branches adds 43 ps, so flat skew reaches 108 ps and the latest register 593 ps of insertion.
      - The skew budget carries OCV (40 ps in a lane, 10 ps between lane pins, 15 ps for top registers, 45 ps of derate). These add to 110 ps, above the 100 ps cap, so the flat clock check holds the cap. Boundary registers have their own copy per column, clocked from that column's tap.
      - the flat clock insertion and skew script, at SS with derates
-     - passes: 81.4 ps of skew and 490.2 ps of insertion over 142,391 clock pins (``runs/third_pass.rst``)
+     - passes: 74.2 ps of skew and 489.4 ps of insertion (sign-off run at ``d637b6a``, ``runs/steady_window.rst``)
    * - R7
      - medium
      - A west macro column of ``u_result``, two tiles and a kernel copy is 182 um in a 158 um core, and the tiles can't stand side by side.
@@ -258,7 +258,7 @@ The plan was reviewed against the requirements before design work started. A sec
      - The plan did not name the target, the specification's cluster power of at most 396.9 mW on the workload at SS (10% below release 1.2's 441.04 mW), and measure 2's unit figures add up to 6.24 mW, not 6.4.
      - ``doc/physical.rst`` names the target and the figures, and ``runs/power_recovery.rst`` records the attempts.
      - the cluster's ``power`` check against its goal on ``power_mw``
-     - passes in release 1.3's cluster run at ``265fd2a``: 273.67 mW against the goal of 396.9 mW
+     - passes in the cluster's sign-off run at ``d637b6a``: 295.52 mW over the workload's steady window against the goal of 396.9 mW (273.67 mW over the whole run in release 1.3)
    * - P11
      - low
      - Measure 2 (register clock gating by synthesis) would need the ICG cells taken off the don't-use list, a reset term in each inferred enable, an equivalence check across the gated registers and a tree that balances the new gated branches.

@@ -94,7 +94,7 @@ The specification limits the static drop to 3% per rail at 1.25 times the worklo
 
 The two shares add up to the whole 3%, so none of it is left to the chip. The drop runs take the bump pads as ideal sources at the supply, so any drop in the package or the bumps comes on top of the 3% and must be budgeted by the chip.
 
-.. list-table:: Measured drop
+.. list-table:: Measured drop (steady window of the workload, sign-off run at ``d637b6a``)
    :header-rows: 1
 
    * - Level
@@ -104,23 +104,21 @@ The two shares add up to the whole 3%, so none of it is left to the chip. The dr
      - At 1.25 times the power
    * - lane, upper row and lower row
      - power and drop at each of the eight placements
-     - 0.349% and 0.347%
-     - 0.276% and 0.277%
-     - 0.437% (worst rail)
-   * - revised top
+     - 0.387% and 0.387%
+     - 0.374% and 0.375%
+     - 0.484% (worst rail)
+   * - top
      - whole sign-off run
-     - 1.565%
-     - 1.841%
-     - 2.302% (worst rail)
+     - 1.039%
+     - 1.222%
+     - 1.528% (worst rail)
 
-The lane passes at every placement. Its row comes from ``make lane-ir`` in the run, with 1,100 feed points on each net at each placement, and the four placements of a row read the same. The worst VDD point lies on the lane's west edge beside the forward tile RAMs (``clkbuf_leaf_49_clk``, (16.74, 63.45) um), and the worst VSS point near the port band (``clkbuf_leaf_20_clk``, (81.486, 11.34) um). Release 1.1's lane read 0.322% and 0.317% on VDD, 0.320% and 0.322% on VSS, and 0.402% at 1.25 times the power, and release 1.0's 0.373% at 1.25 times, with 1,196 feed points.
-
-The top passes with 0.073 points to spare at 1.25 times the power, against 0.068 in release 1.1 and 0.219 in release 1.0 (1.645% on VDD, 1.724% on VSS, 2.156% at 1.25 times). The base top and the revised top read the same drop, since the revision adds no cell and its spares' inputs switch only with the flag's logic. Its worst VDD point lies in ``u_lane_0`` at (76.0, 372.6) um and its worst VSS point in ``u_lane_4`` at (75.1, 117.7) um, both in column 0. ``make ir-reports`` adds the two levels at each placement, since a lane's cells see the top's drop at the lane plus the lane's own. On release 1.0's layout the worst sums at 1.25 times the power were 2.526% on VSS at ``u_lane_1`` and 2.399% on VDD at ``u_lane_6``, against the specification's 3% (``runs/ir_placements.rst``, section Stacked drop at each placement). In release 1.1 the worst sums were 2.710% on VSS at ``u_lane_4`` and 2.363% on VDD at ``u_lane_0``. In release 1.2 they are 2.648% on VSS at ``u_lane_4`` (0.352 points under 3%) and 2.393% on VDD at ``u_lane_0`` (``make ir-reports``, ``stacked.txt``).
+The lane passes at every placement, 0.141 points under its share at 1.25 times the power. Its row comes from ``make lane-ir`` in the run, with 1,100 feed points on each net at each placement. Its worst point on both rails is the leaf buffer ``clkbuf_leaf_11_clk`` near the port band, at (80.946, 11.61) um on VDD. The top passes with 0.847 points to spare at 1.25 times the power. Its worst VDD point lies in ``u_lane_0`` at (76.0, 372.6) um and its worst VSS point in ``u_lane_4`` at (75.1, 117.7) um, both in column 0. ``make ir-reports`` adds the two levels at each placement, since a lane's cells see the top's drop at the lane plus the lane's own. The worst sums at 1.25 times the power are 1.996% on VSS at ``u_lane_4`` (1.004 points under the specification's 3%) and 1.782% on VDD at ``u_lane_0`` (``stacked.txt``). Release 1.2, whose power averaged whole runs, read 0.437% for the lane, 2.302% for the top and 2.648% stacked at 1.25 times the power (``runs/release_1_2.rst``).
 
 Power
 ~~~~~
 
-On the workload run at SS (0.63 V), release 1.3's lane reads 33.11 mW in its whole sign-off run, against 54.02 mW in release 1.2, 54.16 mW in release 1.1 and 55.93 mW in release 1.0. The cluster's whole run reads 273.67 mW, each lane taking the 33.11 mW of its own run, so four clusters draw about 1.09 W on this workload (441.04 mW and 1.76 W in release 1.2). The saving comes from the clock gates on the SRAMs' clock pins (``runs/power_recovery.rst``). The SRAMs' power in these runs is that of the specification's ``macro_mw`` in ``signoff/rdo_lane.limits.toml`` added to their Liberty figures, which are typical only, so the SRAMs' Liberty share is an estimate. Release 1.3's figures come from its run at ``265fd2a``.
+On the workload run at SS (0.63 V), between the run's ``steady_from_ns`` and ``steady_to_ns``, the lane reads 35.81 mW and the cluster 295.52 mW, each lane taking the 35.81 mW of its own run, so four clusters draw about 1.18 W on this workload (sign-off run at ``d637b6a``, ``runs/steady_window.rst``). Averaged over whole runs, table loads included, release 1.3's lane read 33.11 mW and the cluster 273.67 mW, against 54.02 mW and 441.04 mW in release 1.2; the saving comes from the clock gates on the SRAMs' clock pins (``runs/power_recovery.rst``). The SRAMs' power in these runs is that of the specification's ``macro_mw`` in ``signoff/rdo_lane.limits.toml`` added to their Liberty figures, which are typical only, so the SRAMs' Liberty share is an estimate.
 
 Clocks
 ------

@@ -250,7 +250,7 @@ The figures after the tree come from ``cts_post.tcl``, and the routed ones from 
    * - top registers
      - within 15 ps of the lanes' mean arrival
    * - skew
-     - 40 ps in the lane + 10 ps between lane pins + 15 ps for top registers + 45 ps of derate = 110 ps, above the cap of 100 ps, which the flat clock check holds instead (74.2 ps in release 1.3's run at ``2cc25f1``)
+     - 40 ps in the lane + 10 ps between lane pins + 15 ps for top registers + 45 ps of derate = 110 ps, above the cap of 100 ps, which the flat clock check holds instead (74.2 ps in the sign-off run at ``d637b6a``)
 
 Power
 -----
@@ -258,7 +258,7 @@ Power
 Workload power
 ~~~~~~~~~~~~~~
 
-The sign-off command's ``power`` check gives the workload's power at SS on the routed netlist: the lane from its own bench's ``workload`` run, the top from the cluster bench's, each lane counted at its own run's figure. Release 1.2's revised top drew 441.04 mW, eight lanes of 54.02 mW and 8.87 mW of the top's own cells (release run at ``35b156b``). ``make power-breakdown`` splits such a run (``scripts/power_split.tcl`` reads the run's database, parasitics and activity; ``scripts/power_breakdown.py`` sums the groups, which must add up to the run's ``power_mw``). ``runs/power_recovery.rst`` holds the whole tables. In short, at ``35b156b``:
+The sign-off command's ``power`` check gives the workload's power at SS on the routed netlist: the lane from its own bench's ``workload`` run, the top from the cluster bench's, each lane counted at its own run's figure. It counts the activity between the run's own ``steady_from_ns`` and ``steady_to_ns``, so table loads and the drain are left out: on release 1.3's layout the lane draws 35.81 mW and the cluster 295.52 mW (sign-off run at ``d637b6a``, ``runs/steady_window.rst``). Until then it averaged whole runs, on which the plan below rests. Over a whole run, release 1.2's revised top drew 441.04 mW, eight lanes of 54.02 mW and 8.87 mW of the top's own cells (release run at ``35b156b``). ``make power-breakdown`` splits such a run (``scripts/power_split.tcl`` reads the run's database, parasitics and activity; ``scripts/power_breakdown.py`` sums the groups, which must add up to the run's ``power_mw``). ``runs/power_recovery.rst`` holds the whole tables. In short, at ``35b156b``:
 
 .. list-table:: Release 1.2's workload power at SS, by group (mW)
    :header-rows: 1
@@ -294,7 +294,7 @@ The sign-off command's ``power`` check gives the workload's power at SS on the r
 
 Leakage is 2.06 mW of the lane, of which 0.90 mW is the SRAMs' Liberty leakage, and 0.50 mW of the top. The SRAM rows rest on the kit's SRAM views, which are typical-only estimates that the power check reads at SS. They are shown apart from the logic's rows in every table of the recovery.
 
-The lane's SRAMs are clocked every cycle, and the workload enables them rarely: the read ports of the four tile memories in 3.8% to 7.7% of cycles and their write ports in 3.8% to 30.4%, the two kernel memories in 21.1% and 18.3%, the result memory in 12.7%. Of the lane's registers, 4,736 (30.8%) sit behind the quantizer's eight clock gates, which are open in 0.3% to 15.5% of cycles. The other 10,633 are clocked every cycle at about 0.8 uW each, while all registers' data together take 0.97 mW, so most of them hold their value in most cycles. None of the top's 6,667 registers is gated.
+In release 1.2's whole run the lane's SRAMs were clocked every cycle, and the workload enabled them rarely: the read ports of the four tile memories in 3.8% to 7.7% of cycles and their write ports in 3.8% to 30.4%, the two kernel memories in 21.1% and 18.3%, the result memory in 12.7%. Of the lane's registers, 4,736 (30.8%) sit behind the quantizer's eight clock gates, which are open in 0.3% to 15.5% of cycles. The other 10,633 are clocked every cycle at about 0.8 uW each, while all registers' data together take 0.97 mW, so most of them hold their value in most cycles. None of the top's 6,667 registers is gated.
 
 Plan
    Release 1.3's target is at most 396.9 mW for the cluster on the workload at SS, 10% (44.1 mW) below release 1.2. The cluster's sign-off configuration holds it as a goal on ``power_mw``. The measures, by expected saving:
@@ -305,7 +305,7 @@ Plan
 
    Measure 1 alone is expected to take the cluster to about 274 mW. It is taken first and judged on the lane's routed database with the power check on the workload. Measures 2 and 3 act on the logic's own rows; they are taken after measure 1 where time allows, and are not needed for the target if measure 1's saving is measured as expected. The SRAM fixed figures, the workload, its activity, the corner and the power check's settings stay as they are.
 
-   Result (release 1.3's run at ``2cc25f1``, ``runs/power_recovery.rst``): measure 1 took the lane from 54.022 to 33.112 mW and the cluster from 441.04 to 273.67 mW. Of the saving, 167.24 mW lie in the SRAM Liberty energy row, the estimate; the lane's logic and the top's own cells changed by less than 0.1 mW each. Measures 2 and 3 were not taken.
+   Result (release 1.3's run at ``2cc25f1``, ``runs/power_recovery.rst``): measure 1 took the lane from 54.022 to 33.112 mW and the cluster from 441.04 to 273.67 mW, both over whole runs. Over the steady window the cluster draws 295.52 mW, 101.4 mW under the target. Of the saving, 167.24 mW lie in the SRAM Liberty energy row, the estimate; the lane's logic and the top's own cells changed by less than 0.1 mW each. Measures 2 and 3 were not taken.
 
 Grids
 ~~~~~
@@ -357,14 +357,14 @@ Static drop scales with current, so the 3% per rail at 1.25 times the workload's
      - 0.5%
      - 0.625%
 
-The drop is judged by the sign-off command's ``ir`` check at each level: the lane at each of its eight placements, fed at the points below, and the top from the bumps, with each lane's current from its own run. In release 1.3's run at ``265fd2a`` the lane passed at all eight placements, with at most 0.386% on either rail at the workload's power and 0.483% at 1.25 times it, 0.142 points under its share (:doc:`integration`, section Drop budget). The top passed with 1.130% at the workload's power, 1.413% at 1.25 times it, 0.962 points under its share. Release 1.2's figures were 0.437% and 2.302% at 1.25 times (``runs/release_1_2.rst``). The platform gives M8 and M9 no resistance, so the flow's own final report sets them with ``set_layer_rc`` (8.4e-3 and 8.9e-3 from the extraction rules).
+The drop is judged by the sign-off command's ``ir`` check at each level: the lane at each of its eight placements, fed at the points below, and the top from the bumps, with each lane's current from its own run. On the steady window of the workload (sign-off run at ``d637b6a``) the lane passes at all eight placements, with at most 0.387% on either rail at the workload's power and 0.484% at 1.25 times it, 0.141 points under its share (:doc:`integration`, section Drop budget). The top passes with 1.222% at the workload's power, 1.528% at 1.25 times it, 0.847 points under its share. Release 1.2's figures, over whole runs, were 0.437% and 2.302% at 1.25 times (``runs/release_1_2.rst``). The platform gives M8 and M9 no resistance, so the flow's own final report sets them with ``set_layer_rc`` (8.4e-3 and 8.9e-3 from the extraction rules).
 
 Bumps
 ~~~~~
 
 ``scripts/bump_map.py`` writes the bump map from the die's size. Bumps stand on a 50 um pitch in as many columns and rows as fit with the whole 16 um pad inside the die, centred on it. VDD and VSS alternate in both directions, VDD at the south-west corner. The M9 pairs are placed so that straps stand a quarter and three quarters of the M9 pitch either side of every bump column, which puts three straps of the pad's own net under every pad. Each pad is modelled by three points, 5.3 um apart, along each strap of its own net under it. These points are the ``[power] sources`` of the sign-off configuration. The script fails when a pad covers fewer than two straps of its net.
 
-On the die of 597.888 x 490.320 um this gives 12 columns and 10 rows, 60 bumps of each net, and 540 source points of each net (release 1.3's run at ``265fd2a``), against 13 columns, 65 bumps and 585 points on release 1.0's die. With the lanes' current, the first grid (1.6 um straps of M8 and M9 every 10 um) dropped 2.384% against the top's 1.9% (``runs/second_pass.rst``). The present one dropped 1.846% on VSS and 1.569% on VDD in release 1.1's run with the lanes' power of then, and drops 1.130% on VSS and 0.961% on VDD in release 1.3's run at ``265fd2a``, against 1.724% and 1.645% on release 1.0's die with its 65 bumps of each net.
+On the die of 597.888 x 490.320 um this gives 12 columns and 10 rows, 60 bumps of each net, and 540 source points of each net (release 1.3's run at ``265fd2a``), against 13 columns, 65 bumps and 585 points on release 1.0's die. With the lanes' current, the first grid (1.6 um straps of M8 and M9 every 10 um) dropped 2.384% against the top's 1.9% (``runs/second_pass.rst``). The present one dropped 1.846% on VSS and 1.569% on VDD in release 1.1's run with the lanes' power of then, and drops 1.222% on VSS and 1.039% on VDD on the steady window of the sign-off run at ``d637b6a``, against 1.724% and 1.645% on release 1.0's die with its 65 bumps of each net.
 
 Lane feed points
 ~~~~~~~~~~~~~~~~

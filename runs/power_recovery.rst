@@ -221,4 +221,4 @@ Release 1.3
      - 273.67
      - -167.37 (-37.9%)
 
-The lane's logic, all but the two SRAM rows, went from 16.605 to 16.600 mW. Its tree buffers grew from 447 to 469 cells and from 3.872 to 3.968 mW, its 19 clock gates (8 before) draw 0.020 mW, and the combinational part fell by 0.097 mW. Of the cluster's saving of 167.37 mW, 167.24 mW (eight times 20.905) lie in the SRAM Liberty energy row, which rests on the SRAMs' typical-only views and is an estimate. Without that row the cluster reads 244.1 mW in release 1.2 and 244.0 mW in release 1.3, so the target is met through the estimate's row alone.
+The lane's logic, all but the two SRAM rows, went from 16.605 to 16.600 mW. Its tree buffers grew from 447 to 469 cells and from 3.872 to 3.968 mW, its 19 clock gates (8 before) draw 0.020 mW, and the combinational part fell by 0.097 mW. Of the cluster's saving of 167.37 mW, 167.24 mW (eight times 20.905) lie in the SRAM Liberty energy row, which rests on the SRAMs' typical-only views and is an estimate. Without that row the cluster reads 244.1 mW in release 1.2 and 244.0 mW in release 1.3, so the target is met through the estimate's row alone. These figures average whole workload runs, table loads included. Over the runs' steady windows, as the power check takes them from ``d637b6a`` on, release 1.3's layout draws 35.812 mW a lane and 295.52 mW for the cluster, and 259.2 mW without the estimate's row (``runs/steady_window.rst``).
