@@ -298,11 +298,11 @@ The hand-off views of release 1.2 are those of the revised top, which used 63 of
 Open items
 ----------
 
-The cluster is not signed off. In release 1.2's run at ``35b156b`` the lane's sign-off ended SIGNOFF PASS with 28 checks passed. The base top's ended SIGNOFF OPEN with 28 checks passed and the revised top's with 29, each with only its ``drc`` row open, which ``signoff/pending`` lists as a fault of the sign-off command. In release 1.1's run at ``3d4ff43`` the lane passed and the cluster ended OPEN on the same row. The first clean run of release 1.2's base, at ``6742c20``, ran without recording and failed the lane's record check alone, since the spares moved the lane's drop (``runs/release_1_2.rst``).
+The cluster is not signed off. In the sign-off run of release 1.3's layout at ``d637b6a`` the lane ended SIGNOFF PASS with 28 checks passed and the cluster SIGNOFF OPEN with 28 checks passed and only the ``drc`` item ``rule/M4.W.3`` open, which ``signoff/pending`` lists as a fault of the sign-off command (``runs/steady_window.rst``). In release 1.2's run at ``35b156b`` the lane's sign-off ended SIGNOFF PASS with 28 checks passed. The base top's ended SIGNOFF OPEN with 28 checks passed and the revised top's with 29, each with only its ``drc`` row open, which ``signoff/pending`` lists as a fault of the sign-off command. In release 1.1's run at ``3d4ff43`` the lane passed and the cluster ended OPEN on the same row. The first clean run of release 1.2's base, at ``6742c20``, ran without recording and failed the lane's record check alone, since the spares moved the lane's drop (``runs/release_1_2.rst``).
 
 Release 1.0 comes from the routed databases built at commit ``db1b12f``, whose release runs end SIGNOFF PASS for the lane and SIGNOFF FAIL for the cluster, on that row alone (``runs/third_pass.rst``, section Release 1.0).
 
-The top's DRC fails on M4.W.3 with 32,624 markers on both the base top and the revised top, every one over one of the 56 SRAMs inside the lanes. The deck ran on 600 of the die's 3,000 windows (32,722 markers in release 1.1, and 40,084 on 643 of 3,213 windows in release 1.0). It reads the lanes' GDS without the SRAMs' LEF pins, so the vias onto the SRAMs' M4 supply bars stand alone. ``make check-drc-macros`` confirms that every marker lies over an SRAM, and the lane's own DRC has none. Real SRAM layouts carry the bars under these vias.
+The top's DRC fails on M4.W.3 with 33,761 markers at ``d637b6a`` and in release 1.3 (32,624 on both tops of release 1.2), every one over one of the 56 SRAMs inside the lanes. No other rule that the sign-off command judges fails at the top. The deck ran on 600 of the die's 3,000 windows (32,722 markers in release 1.1, and 40,084 on 643 of 3,213 windows in release 1.0). It reads the lanes' GDS without the SRAMs' LEF pins, so the vias onto the SRAMs' M4 supply bars stand alone. ``make check-drc-macros`` confirms that every marker lies over an SRAM, and the lane's own DRC has none. Real SRAM layouts carry the bars under these vias.
 
 The deck checks only a sample of each die: a fifth of its windows of about 10 um, drawn towards the windows with more signal wire. In release 1.1 the lane's run checked 65 of its 322 windows and the top's 600 of its 3,000. On release 1.0's layout we ran four more draws of the lane and one more of the top. Together they checked 219 of the lane's 360 windows (60.8% of its area) and 1,043 of the top's 3,213 (32.5%), and found no marker outside the rules that stock blocks break and the M4.W.3 row over the SRAMs (``runs/drc_coverage.rst``). The windows over the SRAMs are rarely drawn, and no single run checks more than a fifth of either die.
 
