@@ -479,3 +479,13 @@ Release 1.0 is the build of commit ``db1b12f``, with its records complete at ``a
      - 0 / 33,761 (M4.W.3)
      - power 35.81 / 295.52 mW over the steady windows; drop at 1.25x lane 0.484%, top 1.528%, stacked 1.996%
      - ``steady_window.rst``
+   * - CI, ``.ci/run`` on a fresh clone
+     - ``a7c0d3d``
+     - with the 128-block workload: 14 of 14 steps pass in 924 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``steady_window.rst``

@@ -118,3 +118,8 @@ Other checks
 Equal to release 1.3's run at ``2cc25f1``: lane setup +42.3 ps and hold +6.8 ps, top +118.9 and +6.75 ps; flat timing +41.86 / +6.75 ps in the router's timer and +42.28 / +6.75 ps in OpenSTA; flat clock insertion 489.4 ps and skew 74.2 ps; 64 negative arc delays in the router's SDF (two XNOR2x1 instances in each lane) and none in OpenSTA's; views of both levels pass their check; SRAM clock slew 54.7 ps at TT at worst; SLVT 4.0% (lane) and 3.3% (top); lane utilization 54.33%.
 
 The cluster's bench, coverage, mutation and gate-level checks ran on the 128-block workload. ``gatesim`` passed 24 of 24 runs in 545 s, inside the configuration's patience of 3. Coverage is 100.0% of lines and 99.2% of branches at the cluster by its own bench. The mutation check took 1,678 s and caught 90.0% of the whole draw and 85.0% of the control draw; its survivors are 12, 27, 97, 106 and 108 as in release 1.3, and the lane's 3 and 20. Mutant 27 (``hold_final`` never set in ``u_lane_3``) still gives 224.0 cycles per block on the new workload (the check's own bench with ``+signoff_mutant=27``), so the longer workload does not catch it.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of ``a7c0d3d`` (the commits after ``d637b6a`` up to it change documents only), with an empty build folder and an empty ``HOME``, alone on the machine: 14 of 14 steps pass in 924 s. The cluster's lock, design, bench, coverage and mutant checks took 924 s on 8 threads, the lane's 195 s on 4; release 1.3's CI took 909 s in all.
